@@ -104,3 +104,9 @@ max = 1.0
 [[goal]]
 figure = "bench_first_beat_cycles"
 max = 18.0
+
+# Outline at RTL freeze: the 3:2 core at 52% starting utilization with its
+# 2.16 um margins (35,607.9 um2 core and 37,287.5 um2 die at the freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 37300.0
