@@ -38,8 +38,8 @@ module binding_lookup (
   logic [SLOTS-1:0] read_pending;
   logic             pending_half;
   logic [54:0]      pending_tag;
-  logic [63:0]      entry [SLOTS];
   logic [SLOTS-1:0] match;
+  logic [6:0]       slot_group [SLOTS];
   logic [SLOTS-1:0] winner;
   logic [6:0]       group;
   logic [127:0]     read_word;
@@ -138,22 +138,9 @@ module binding_lookup (
   for (slot = 0; slot < SLOTS; slot = slot + 1) begin : compare
     assign entry_low[slot]  = bank_rdata[slot][63:0];
     assign entry_high[slot] = bank_rdata[slot][127:64];
-    assign match_low[slot]  = entry_low[slot][63]  && entry_low[slot][62:8]  == pending_tag;
-    assign match_high[slot] = entry_high[slot][63] && entry_high[slot][62:8] == pending_tag;
-    assign match[slot]      = lookup_pending && (pending_half ? match_high[slot] : match_low[slot]);
-    assign entry[slot]      = pending_half ? entry_high[slot] : entry_low[slot];
+    assign match_low[slot]  = lookup_pending && entry_low[slot][63]  && entry_low[slot][62:8]  == pending_tag;
+    assign match_high[slot] = lookup_pending && entry_high[slot][63] && entry_high[slot][62:8] == pending_tag;
   end
-
-  // Lowest slot wins
-  assign winner[0] = match[0];
-  assign winner[1] = match[1] && !match[0];
-  assign winner[2] = match[2] && !(|match[1:0]);
-  assign winner[3] = match[3] && !(|match[2:0]);
-
-  assign group = (winner[0] ? entry[0][7:1] : 7'd0)
-               | (winner[1] ? entry[1][7:1] : 7'd0)
-               | (winner[2] ? entry[2][7:1] : 7'd0)
-               | (winner[3] ? entry[3][7:1] : 7'd0);
 
   // Word read
   assign read_word = (read_pending[0] ? bank_rdata[0] : 128'd0)
@@ -162,14 +149,69 @@ module binding_lookup (
                    | (read_pending[3] ? bank_rdata[3] : 128'd0);
 
   // ---------------------------------------------------------------------------
+  // Compare register
+  // ---------------------------------------------------------------------------
+  // The match bits and groups are registered ahead of the slot select, so a
+  // lookup takes one cycle more. Macro output, tag compare, select and group
+  // mux missed setup in one cycle at SS_aged (run 7 sign-off, -13.4 ps into
+  // res_group). The word read keeps its cycle.
+  logic             lookup_held;
+  logic             half_held;
+  logic [SLOTS-1:0] match_low_held;
+  logic [SLOTS-1:0] match_high_held;
+  logic [6:0]       group_low_held  [SLOTS];
+  logic [6:0]       group_high_held [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_held <= 1'b0;
+    end
+    else begin
+      lookup_held <= lookup_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_held       <= pending_half;
+    match_low_held  <= match_low;
+    match_high_held <= match_high;
+    for (int k = 0; k < SLOTS; k++) begin
+      group_low_held[k]  <= entry_low[k][7:1];
+      group_high_held[k] <= entry_high[k][7:1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot select
+  // ---------------------------------------------------------------------------
+  for (slot = 0; slot < SLOTS; slot = slot + 1) begin : select
+    assign match[slot]      = half_held ? match_high_held[slot] : match_low_held[slot];
+    assign slot_group[slot] = half_held ? group_high_held[slot] : group_low_held[slot];
+  end
+
+  // Lowest slot wins
+  assign winner[0] = match[0];
+  assign winner[1] = match[1] && !match[0];
+  assign winner[2] = match[2] && !(|match[1:0]);
+  assign winner[3] = match[3] && !(|match[2:0]);
+
+  assign group = (winner[0] ? slot_group[0] : 7'd0)
+               | (winner[1] ? slot_group[1] : 7'd0)
+               | (winner[2] ? slot_group[2] : 7'd0)
+               | (winner[3] ? slot_group[3] : 7'd0);
+
+  // ---------------------------------------------------------------------------
   // Result
   // ---------------------------------------------------------------------------
+  // A lookup result is valid with the select, a word read with the compare
+  // register. The two never meet, because configuration accesses wait for
+  // every lookup ahead of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end
     else begin
-      res_valid <= lookup_pending || |read_pending;
+      res_valid <= lookup_held || |read_pending;
     end
   end
 

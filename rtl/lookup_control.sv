@@ -118,7 +118,7 @@ module lookup_control (
   localparam logic [1:0] RECORD_CONFIG  = 2'd1;
   localparam logic [1:0] RECORD_NONE    = 2'd2;
 
-  localparam int         STAGES         = 8;
+  localparam int         STAGES         = 9;
   localparam int         CREDITS        = 4;
 
   // ---------------------------------------------------------------------------
@@ -278,7 +278,7 @@ module lookup_control (
   logic [STAGES:1] stage_valid;
   logic [2:0]      stage_kind [1:STAGES];
   logic [63:0]     dst_product_held;
-  logic [6:0]      src_group_held [5:7];
+  logic [6:0]      src_group_held [6:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,10 +305,10 @@ module lookup_control (
 
   assign lookup_src   = stage_valid[2] && (stage_kind[2] == KIND_DATA || stage_kind[2] == KIND_FIRST);
   assign lookup_dst   = stage_valid[3] && (stage_kind[3] == KIND_DATA || stage_kind[3] == KIND_FIRST);
-  assign src_result   = stage_valid[4] && (stage_kind[4] == KIND_DATA || stage_kind[4] == KIND_FIRST);
-  assign dst_result   = stage_valid[5] && (stage_kind[5] == KIND_DATA || stage_kind[5] == KIND_FIRST);
-  assign decide       = stage_valid[7] && stage_kind[7] != KIND_LATER;
-  assign piece_decide = stage_valid[8] && stage_kind[8] == KIND_LATER;
+  assign src_result   = stage_valid[5] && (stage_kind[5] == KIND_DATA || stage_kind[5] == KIND_FIRST);
+  assign dst_result   = stage_valid[6] && (stage_kind[6] == KIND_DATA || stage_kind[6] == KIND_FIRST);
+  assign decide       = stage_valid[8] && stage_kind[8] != KIND_LATER;
+  assign piece_decide = stage_valid[9] && stage_kind[9] == KIND_LATER;
 
   // ---------------------------------------------------------------------------
   // Binding lookups: source in stage 2, destination in stage 3
@@ -336,25 +336,25 @@ module lookup_control (
     end
   end
 
-  // Source group from stage 4, held for the stage named by its index
+  // Source group from stage 5, held for the stage named by its index
   always_ff @(posedge clk) begin
     if (src_result) begin
-      src_group_held[5] <= bind_res_hit ? bind_res_group : default_src_group;
+      src_group_held[6] <= bind_res_hit ? bind_res_group : default_src_group;
     end
-    src_group_held[6] <= src_group_held[5];
     src_group_held[7] <= src_group_held[6];
+    src_group_held[8] <= src_group_held[7];
   end
 
   assign count_src_miss = src_result && !bind_res_hit;
   assign count_dst_miss = dst_result && !bind_res_hit;
 
   // ---------------------------------------------------------------------------
-  // Policy read in stage 5
+  // Policy read in stage 6
   // ---------------------------------------------------------------------------
   always_comb begin
     policy_req_valid     = dst_result || config_policy_valid;
     policy_req_kind      = dst_result ? 2'd0 : config_policy_kind;
-    policy_req_src_group = src_group_held[5];
+    policy_req_src_group = src_group_held[6];
     policy_req_dst_group = bind_res_hit ? bind_res_group : default_dst_group;
     policy_req_bank      = config_policy_bank;
     policy_req_row       = config_policy_row;
@@ -362,28 +362,28 @@ module lookup_control (
   end
 
   // ---------------------------------------------------------------------------
-  // Fragment state: later pieces read in stage 6, first pieces write in 7
+  // Fragment state: later pieces read in stage 7, first pieces write in 8
   // ---------------------------------------------------------------------------
-  assign fragment_read           = stage_valid[6] && stage_kind[6] == KIND_LATER;
+  assign fragment_read           = stage_valid[7] && stage_kind[7] == KIND_LATER;
   assign fragment_read_entry     = piece_set[piece_read];
   assign fragment_compare_id     = piece_id[piece_read];
   assign fragment_compare_tunnel = piece_tunnel[piece_read];
 
-  assign fragment_write        = stage_valid[7] && stage_kind[7] == KIND_FIRST;
+  assign fragment_write        = stage_valid[8] && stage_kind[8] == KIND_FIRST;
   assign fragment_write_entry  = piece_set[piece_read];
   assign fragment_write_id     = piece_id[piece_read];
   assign fragment_write_tunnel = piece_tunnel[piece_read];
-  assign fragment_write_group  = src_group_held[7];
+  assign fragment_write_group  = src_group_held[8];
   assign fragment_write_action = policy_res_action;
 
-  assign piece_pop = stage_valid[7] && (stage_kind[7] == KIND_FIRST || stage_kind[7] == KIND_LATER);
+  assign piece_pop = stage_valid[8] && (stage_kind[8] == KIND_FIRST || stage_kind[8] == KIND_LATER);
 
   // ---------------------------------------------------------------------------
-  // Decisions: stage 7 for data, first pieces and the rest, stage 8 for later pieces
+  // Decisions: stage 8 for data, first pieces and the rest, stage 9 for later pieces
   // ---------------------------------------------------------------------------
   logic lookup_frame;
 
-  assign lookup_frame = stage_kind[7] == KIND_DATA || stage_kind[7] == KIND_FIRST;
+  assign lookup_frame = stage_kind[8] == KIND_DATA || stage_kind[8] == KIND_FIRST;
 
   always_comb begin
     decision_push   = decide || piece_decide;
@@ -398,7 +398,7 @@ module lookup_control (
     else if (decide && lookup_frame) begin
       decision_permit = policy_res_action[0];
       decision_action = policy_res_action;
-      decision_group  = src_group_held[7];
+      decision_group  = src_group_held[8];
     end
   end
 
