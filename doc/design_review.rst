@@ -67,7 +67,7 @@ SS_aged into the macros.
    * - R7
      - The hash in one cycle needs 830 to 940 ps of the 887 ps available at SS_aged.
      - serious
-     - Two stages with a register on the 127-bit unreduced product. The first beat leaves in cycle 16 at 32 columns,
+     - Two stages with a register on the 127-bit unreduced product. The first beat leaves in cycle 17 at 32 columns,
        within the bound of 18.
      - latency, trial netlist run
    * - R8

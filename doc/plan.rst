@@ -78,7 +78,7 @@ cells are saved. The first synthesis gave 57,524 cells at 64 columns, so the pla
 figures.
 
 The frame FIFO depth follows from two cases. The largest command list (320 bytes, 20 beats) must be held whole
-until its last beat is checked. A data frame streams through, and about 16 of its beats arrive while its decision
+until its last beat is checked. A data frame streams through, and about 17 of its beats arrive while its decision
 is made and its header is sent. 24 entries cover both with room for the ingress skid buffer.
 
 3. Pipeline and latency
@@ -102,20 +102,24 @@ Cycle at 64  Cycle at 32  Stage
 6            6-7          hash stage 1, AND array and inner-product XOR trees into the 127-bit register
 7            8            hash stage 2, reduction into the product register
 8            9            source bucket row on the binding macros' address pins
-9            10           source compare into the group register. Destination row on the address pins
-10           11           destination compare into the group register
-11           12           policy row on the policy macros' pins
-12           13           action select, decision into the egress decision queue
-13           14           decision head register
-14           15           first egress beat into the output register
-15           16           first beat on ``out_data``
+9            10           source compare into the match registers. Destination row on the address pins
+10           11           source slot select into the group register. Destination compare into the match
+                          registers
+11           12           destination slot select into the group register
+12           13           policy row on the policy macros' pins
+13           14           action select, decision into the egress decision queue
+14           15           decision head register
+15           16           first egress beat into the output register
+16           17           first beat on ``out_data``
 ===========  ===========  ==============================================================================
 
-The first beat therefore leaves in cycle 15 at 64 columns and in cycle 16 at 32, against the specification's
-bound of 18. Two cycles of the plan's reserve went to placed timing: one for the descriptor register between
-the parser's header fields and the sequencer's queue, and one for the register that holds the oldest decision,
-so that the frame FIFO's pop follows a register. The latency run of the testbench measures the first beat and
-confirms this table as built (16 cycles at 32 columns).
+The first beat therefore leaves in cycle 16 at 64 columns and in cycle 17 at 32, against the specification's
+bound of 18. Three cycles of the plan's reserve went to placed timing: one for the descriptor register between
+the parser's header fields and the sequencer's queue, one for the register that holds the oldest decision, so
+that the frame FIFO's pop follows a register, and one for the match registers between the tag compares and the
+slot select (section 12). A binding lookup therefore takes three cycles from its row on the address pins to its
+group in the group register. A word read by a configuration command still takes two. The latency run of the
+testbench measures the first beat and confirms this table as built (17 cycles at 32 columns).
 
 The template is read as soon as the frame is next in line at the egress and the single header register is
 free, which for a lone frame is while its lookups are still running. Only one template is held at a time, and
@@ -341,8 +345,10 @@ egress flop to ``out_*`` pins         538        150       566 - 28. As for ``in
 hash stage 1                          887        660       SS tables 125 flop, 120 two fanout buffer levels,
                                                            43 AND, 300 six XOR levels, sum 588 x 1.12
 hash stage 2                          887        310       125 flop and three XOR levels at 50, sum 275 x 1.12
-binding read to compare register      887        680       macro 257, then wire, half select, 55-bit compare
-                                                           and slot select, about 425
+binding read to match register        887                  macro 257, then wire and the 55-bit compare. Not
+                                                           estimated again. The run 7 sign-off missed this
+                                                           cycle by 13.4 ps with the slot select and group mux
+                                                           in it, which now follow the match register
 register to macro input               745        300       943 - 28 - 50 macro setup - 120 early clock.
                                                            Address or data select and up to 100 um of wire
 ====================================  =========  ========  =====================================================
@@ -402,3 +408,12 @@ register drove the worst path, ``u_binding.pending_half`` to ``res_group``, at -
 registers the IPv4 words of the checksum as the template lands (``header`` to ``pair_sum``, -39 ps). Neither
 changed latency or throughput. From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
+
+One change has been made since the freeze, for the reason "run 7 sign-off, setup -13.4 ps at SS_aged on the
+binding read into the group register" (14 endpoints, ``u_binding.u_bank1.u_macro/rd_out[35]`` to
+``u_binding.res_group[3]``). The macro output, the 55-bit tag compare, the lowest-slot select and the group mux
+were in one cycle, and the wire added about 38 ps after placement. The binding lookup now registers the eight
+match bits and the eight groups of the four slots, with the bucket half, after the compares, and selects the slot
+and group in the next cycle. A lookup takes one cycle more, and the sequencer's later stages move with it, so
+the first beat leaves in cycle 17 at 32 columns (section 3). The frame rate is unchanged. A word read by a
+configuration command keeps its cycle, so the read-back is unchanged.
