@@ -226,7 +226,7 @@ the rest (14.2 um at the synthesized core). The first routed trial, with five eq
 overflowed in global routing only at the template pin edges (run record "Run 2T: first clock tree and global
 route"). Rows stop 3.24 um east and west and 2.16 um north and south of every macro, which keeps each pin edge
 clear; the channels carry no placement blockage, because global placement counts every blockage against the
-fenced hash regions and then diverges. Macros block M1 to M4 only, so signals cross them on M5 to M7.
+fenced hash regions and then diverges. Macros block M1 to M4 only, so signals cross them on M5 to M7. F0 stands 4.32 um below T0, so that their halos meet and no row lies between them. Abutting T0, F0's top pins lay next to T0's lowest read data pins, and the router left one M4 spacing violation between them in runs 6 and 7.
 
 The placement at the synthesized core size (228.5 x 155.5 um) is given in the following table, in um from the south-west corner of
 the core.
@@ -241,7 +241,7 @@ P0, P1           98 to 132     71 to 155     R0 and MY, facing the channels at 9
                                              to the south edge if the row's drop estimate exceeds 1.8%
 T0               150 to 183    109 to 155    R0, facing the channel at 132 with P1
 T1               195 to 228    109 to 155    R0, facing the channel at 183
-F0               150 to 167    87 to 109     R0, abutting T0 from below, pins toward the decision logic
+F0               150 to 167    83 to 105     R0, 4.32 um below T0, pins toward the decision logic
 ``u_hash_src``   12 to 62      18 to 67      exclusive region under B0 to B2, 12 um from the west edge
 ``u_hash_dst``   64 to 113     18 to 67      exclusive region under B2 to P0
 egress flops     218 to 228    0 to 85       within 10 um of the east edge, below F0

@@ -89,6 +89,25 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+
+# Only masters may change here. Pin swaps by the resizer left the extracted
+# parasitics unmatched on the swapped nets (STA-1651), so the stage read the
+# binding path 16 ps better than the final extraction, and the swaps never
+# reached the routed database (run 7). Connections are compared at the end.
+proc connections {} {
+    set pairs [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set list {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lappend list [[$iterm getMTerm] getName] [$net getName]
+        }
+        dict set pairs [$inst getName] [lsort -stride 2 $list]
+    }
+    return $pairs
+}
+set connections_before [connections]
 if {!$repair} {
     puts "no repair needed: setup $setup_worst ps, hold $hold_worst ps"
 }
@@ -101,8 +120,7 @@ if {!$repair} {
 # router), and rerouting around them from fresh guides left the detailed
 # router with over a million violations. Threshold swaps need neither.
 # A swap makes the resizer estimate the cell's nets again from placement,
-# which read 17 ps better than the extracted wires on the binding read path
-# (run 7), so the extracted parasitics are read back before every judgement.
+# so the extracted parasitics are read back before every judgement.
 proc restore_parasitics {} {
     global flow_dir
     foreach corner {SS_aged FF} {
@@ -138,7 +156,8 @@ for {set pass 0} {$repair && $pass < 4} {incr pass} {
     restore_parasitics
     set setup_before [sta::worst_slack -max]
     if {$setup_before < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+        repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
     }
     # The resizer judges its swaps on estimated nets, so the paths still
     # short on the extracted wires get faster flavours here: on each, up to
@@ -233,6 +252,16 @@ for {set pass 0} {$repair && $pass < 4} {incr pass} {
     if {$setup_after <= $setup_before && !$swapped} break
 }
 
+set changed 0
+dict for {name pairs} [connections] {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pairs} {
+        puts "connections changed: $name"
+        incr changed
+    }
+}
+if {$changed || [dict size $connections_before] != [llength [$block getInsts]]} {
+    error "the repair changed the connections of $changed instances"
+}
 restore_parasitics
 report_stage eco_after
 report_worst_paths eco_after 20

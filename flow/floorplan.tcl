@@ -120,12 +120,14 @@ foreach {path orientation} $row_macros {
 }
 
 # The fragment store sits under T0, beside the decision logic, with its pins
-# facing west. It abuts T0, because a gap of a few um between the two macro
-# grids leaves a channel that pdngen cannot fill with M7 straps (PDN-0179).
+# facing west. Abutting T0, its top pins met T0's lowest read data pins, and
+# the router left an M4 spacing violation there (runs 6 and 7), so the two
+# stand apart by both their halos.
 set fragment [find_macro u_fragment/u_store/u_macro]
 lassign [macro_size $fragment] width height
 lassign [dict get $placed u_egress/u_template0/u_macro] template_left template_bottom
-set fragment_bottom [expr {$template_bottom - $height}]
+set fragment_gap 4.32
+set fragment_bottom [expr {$template_bottom - $fragment_gap - $height}]
 place_macro -macro_name [$fragment getName] -location [list $template_left $fragment_bottom] -orientation R0
 $fragment setPlacementStatus FIRM
 dict set placed u_fragment/u_store/u_macro [list $template_left $fragment_bottom [expr {$template_left + $width}] [expr {$fragment_bottom + $height}]]
