@@ -57,9 +57,20 @@ foreach module $hash_modules {
 # ---------------------------------------------------------------------------
 # Coarse synthesis
 # ---------------------------------------------------------------------------
+# Arrays become one register per word before synthesis. Its memory passes
+# would merge words into wide registers (ip_words as two 64-bit words), whose
+# flops then bear the names of other RTL registers.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 synth -top $top -flatten -noabc
-renames -wire
 opt -purge
+
+# Flops are named after the RTL register bits they hold
+splitnets
+yosys rename -wire t:*DFF*
 
 # ---------------------------------------------------------------------------
 # Flops
