@@ -65,7 +65,9 @@ memory_collect
 memory_map
 opt_clean
 
-synth -top $top -flatten -noabc
+# FSM recoding stays off. One-hot state flops leave the RTL state registers
+# without partners, and the rtl check then loses every register they feed.
+synth -top $top -flatten -noabc -nofsm
 opt -purge
 
 # Flops are named after the RTL register bits they hold
