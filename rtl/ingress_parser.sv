@@ -249,12 +249,21 @@ module ingress_parser (
   assign capwap_end_next = {2'b0, ihl_beat0, 2'b00} + 8'd30;
   assign base_end        = 18'(total_length) + 18'd14;
 
+  // Both ends sit two bytes past a word boundary, so their low bits are
+  // constants. Flops for those bits would power up unknown, while synthesis
+  // ties them off.
+  logic [7:2] udp_end_word;
+  logic [7:2] capwap_end_word;
+
   always_ff @(posedge clk) begin
     if (consume && member && fresh) begin
-      udp_end    <= udp_end_next;
-      capwap_end <= capwap_end_next;
+      udp_end_word    <= udp_end_next[7:2];
+      capwap_end_word <= capwap_end_next[7:2];
     end
   end
+
+  assign udp_end    = {udp_end_word, 2'b10};
+  assign capwap_end = {capwap_end_word, 2'b10};
 
   // Beat matches for the next beat, compared a cycle ahead
   assign beat_next       = (beat_index == '1) ? beat_index : beat_index + 1'b1;
