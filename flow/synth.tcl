@@ -57,9 +57,22 @@ foreach module $hash_modules {
 # ---------------------------------------------------------------------------
 # Coarse synthesis
 # ---------------------------------------------------------------------------
-synth -top $top -flatten -noabc
-renames -wire
+# Arrays become one register per word before synthesis. Its memory passes
+# would merge words into wide registers (ip_words as two 64-bit words), whose
+# flops then bear the names of other RTL registers.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+# FSM recoding stays off. One-hot state flops leave the RTL state registers
+# without partners, and the rtl check then loses every register they feed.
+synth -top $top -flatten -noabc -nofsm
 opt -purge
+
+# Flops are named after the RTL register bits they hold
+splitnets
+yosys rename -wire t:*DFF*
 
 # ---------------------------------------------------------------------------
 # Flops
