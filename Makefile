@@ -264,10 +264,16 @@ clock-skew: finish
 	SKEW_DB=$(FLOW)/final.odb SKEW_SPEF=$(FLOW)/final.spef SKEW_OUT=$(FLOW)/reports/clock_skew.txt \
 	    $(OPENROAD) scripts/clock_skew_report.tcl
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-handoff: gds
-	$(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff.log 2>&1 || (tail -30 $(LOGS)/handoff.log; exit 1)
-	@ls -l $(FLOW)/handoff
+# Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC, with
+# a manifest naming the run (make handoff RUN_NAME=run8), commit and database
+RUN_NAME     ?= unnamed
+HANDOFF_HASH := $(call digest,$(GDS_HASH) $(RUN_NAME),flow/handoff.tcl $(FLOW_TCL))
+
+handoff: $(STAMPS)/handoff.$(HANDOFF_HASH)
+
+$(STAMPS)/handoff.$(HANDOFF_HASH): $(STAMPS)/gds.$(GDS_HASH)
+	$(call run,handoff,env RUN_NAME=$(RUN_NAME) $(OPENROAD) flow/handoff.tcl,$(HANDOFF_HASH))
+	@cat $(FLOW)/handoff/MANIFEST.txt
 
 # The whole sign-off run, recorded into runs/signoff.csv. Every own check
 # runs, and a failing one fails the target after the sign-off run.
