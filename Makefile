@@ -287,3 +287,32 @@ signoff: gds handoff
 	status=$${PIPESTATUS[0]}; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Hand-off read-back
+# ---------------------------------------------------------------------------
+.PHONY: handoff-check handoff-check-selftest
+
+handoff-check: handoff
+	scripts/check_handoff.sh $(FLOW)/handoff
+
+# Each case breaks one view in a linked copy of the hand-off folder (named on
+# its breaks line); the read-back must fail on it.
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.sh))
+BROKEN        := $(FLOW)/handoff_broken
+
+handoff-check-selftest: handoff
+	@test -n "$(HANDOFF_CASES)" || (echo "no hand-off cases under tests/cases"; exit 1)
+	@for case in $(HANDOFF_CASES); do \
+	    rule=$$(sed -n 's/^# breaks: *//p' $$case); \
+	    rm -rf $(BROKEN) && mkdir -p $(BROKEN); \
+	    for view in $(FLOW)/handoff/*; do ln -s $$(realpath $$view) $(BROKEN)/; done; \
+	    bash $$case $(BROKEN) || { echo "$$case: the copy could not be broken"; exit 1; }; \
+	    if scripts/check_handoff.sh $(BROKEN) > $(LOGS)/handoff_selftest.log 2>&1; then \
+	        echo "$$case: the read-back passed a broken view"; exit 1; \
+	    fi; \
+	    grep -Eq "FAIL +$$rule |session $$rule failed" $(LOGS)/handoff_selftest.log \
+	        || { echo "$$case: $$rule did not fail"; tail -30 $(LOGS)/handoff_selftest.log; exit 1; }; \
+	    echo "$$case: fails on $$rule as it must"; \
+	done
+	@rm -rf $(BROKEN)
