@@ -69,7 +69,16 @@ Own checks that stand beside `signoff` (each is seen to fail on a bad input in t
 target): the floorplan and scan check (scripts/check_floorplan.tcl), the four-state reset simulation
 (scripts/check_reset_x.sh), the SLVT share (scripts/check_vt_share.py), the drop estimate (flow/drop.tcl),
 utilization at each stage (scripts/check_utilization.py), the scan shift simulation (scripts/scan_shift_sim.py),
-clock wire length by layer (scripts/clock_wire_report.py) and the skew report (scripts/clock_skew_report.tcl).
+clock wire length by layer (scripts/clock_wire_report.py), the skew report (scripts/clock_skew_report.tcl) and the
+hand-off read-back (scripts/check_handoff.sh).
+
+## Hand-off
+
+`make handoff` writes the views for chip integration from the final database, and doc/integration.rst says how
+they are used. There is one SPEF, not one each for maximum and minimum RC: the kit's extraction rules hold a
+single process corner, and OpenROAD's extraction with a second corner stops with RCX-0222. The one file serves
+both, as it does in sign-off. The views of run 7 were read back by `make handoff-check`, and the read-back failed
+on each of its five broken cases.
 
 ## Documents
 
@@ -78,7 +87,7 @@ clock wire length by layer (scripts/clock_wire_report.py) and the skew report (s
 | doc/interface.rst | Tag Enforcer Interface Specification: ports, frame handling, tables, configuration, registers, resets, ordering |
 | doc/plan.rst | Tag Enforcer Design Plan: units, pipeline, memories, clocks and resets, scan, floorplan, power, budgets |
 | doc/design_review.rst | Tag Enforcer Design Review: failing cases of the plan, fixes and the tests that cover them |
-| doc/integration.rst | Tag Enforcer Integration Notes: hand-off views, port timing, clocks, resets, scan, supplies |
+| doc/integration.rst | Tag Enforcer Integration Notes: four copies, hand-off views, port timing, clocks and resets, scan, supplies and the drop share, memory power, the grade setup script |
 | runs/ | run table and records of the runs that decided something |
 
 ## Tools
@@ -96,7 +105,8 @@ repository.
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
 | `make synth floorplan scan pdn global-place place stitch cts global-route route eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
-| `make handoff` | GDS, LEF, Liberty at SS_aged and FF, netlist, SPEF and one SDC a mode under the flow's build folder |
+| `make handoff RUN_NAME=run7` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
+| `make handoff-check` | reads every hand-off view back with its tool (scripts/check_handoff.sh); `make handoff-check-selftest` shows it failing on each broken view of tests/cases/handoff_*.sh |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench cases from the reference model |
 
 build/ may be a link to a folder elsewhere. Every stage is stamped by a hash of its inputs' content, so a fresh
