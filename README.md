@@ -101,7 +101,7 @@ repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 21 min 32 s from a clean clone, of which the flow to the stitched placement took 20 min 28 s |
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
 | `make synth floorplan scan pdn global-place place stitch cts global-route route eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
