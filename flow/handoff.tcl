@@ -179,8 +179,8 @@ if {[info exists env(HANDOFF_MODE)]} {
     puts $manifest ""
     puts $manifest "The SPEF is the one extraction of the flow. The kit's rcx rules (rcx_patterns.rules) hold a single"
     puts $manifest "process corner (DensityModel 0), so no separate maximum or minimum RC file can be extracted, and this"
-    puts $manifest "one serves both. The memories have a typical view only, so every path through them in the timing"
-    puts $manifest "models is an estimate, at every corner."
+    puts $manifest "one serves both. The memories have a typical view only, so the block's timing through them is an"
+    puts $manifest "estimate at every corner. The models' port arcs start or end at registers and pass no memory."
     close $manifest
     puts [exec cat $handoff/MANIFEST.txt]
 }
