@@ -277,7 +277,8 @@ $(STAMPS)/handoff.$(HANDOFF_HASH): $(STAMPS)/gds.$(GDS_HASH)
 
 # The whole sign-off run, recorded into runs/signoff.csv. Every own check
 # runs, and a failing one fails the target after the sign-off run.
-OWN_CHECKS := scan-sim scan-sim-selftest clock-wire clock-skew vt-share vt-share-final reset-x utilization
+OWN_CHECKS := scan-sim scan-sim-selftest clock-wire clock-skew vt-share vt-share-final reset-x utilization \
+              handoff-check handoff-check-selftest
 
 signoff: gds handoff
 	@failed=""; \

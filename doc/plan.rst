@@ -417,3 +417,10 @@ match bits and the eight groups of the four slots, with the bucket half, after t
 and group in the next cycle. A lookup takes one cycle more, and the sequencer's later stages move with it, so
 the first beat leaves in cycle 17 at 32 columns (section 3). The frame rate is unchanged. A word read by a
 configuration command keeps its cycle, so the read-back is unchanged.
+
+A second change has been made for the reason "run 7 sign-off, rtl check: 17 registers differ and 2,128 are
+unmatched". Most of the mismatch came from synthesis, which merged array words into wide registers and recoded
+two state machines, and is fixed there (flow/synth.tcl). In the RTL, the two low bits of the parser's UDP and
+CAPWAP header ends were registers without a reset whose input is always one. The check starts them at zero while
+synthesis ties them to one, and in one of two runs that difference spread into 30 parser registers. Those bits are
+now constants. Behaviour is unchanged and the testbench passes as before.

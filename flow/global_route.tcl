@@ -3,7 +3,12 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-load_built_stage cts
+# The stage runs in four sessions (GROUTE_STEP 1 to 4), each from the
+# database the one before saved, because repair_timing, and any resizing
+# after a new global route, stopped with EST-0104 (inconsistent parasitics
+# state) when run again in the session that had made the earlier changes.
+set step [expr {[info exists env(GROUTE_STEP)] ? $env(GROUTE_STEP) : 1}]
+load_built_stage [dict get {1 cts 2 global_route_upsized 3 global_route_retimed 4 global_route_buffered} $step]
 set block [ord::get_db_block]
 set started [clock seconds]
 proc elapsed {step} {
@@ -18,19 +23,11 @@ set_routing_layers -signal M2-$signal_top -clock [join $grade(clock_layers) -]
 set_wire_rc -clock -layer [lindex $grade(clock_layers) 0]
 
 # ---------------------------------------------------------------------------
-# Electrical repair
+# Electrical repair and global route
 # ---------------------------------------------------------------------------
 # Slew and capacitance are repaired on placement estimates, ahead of global
 # routing. Run inside an incremental global route, repair_design sat at its
 # first iteration for 28 minutes with 70,500 nets left.
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement -max_displacement {27 54}
-elapsed "repair_design"
-
-# ---------------------------------------------------------------------------
-# Global route
-# ---------------------------------------------------------------------------
 # M2 carries most of the pin access under the dense M1 pins, so it keeps
 # the largest reserve.
 set_global_routing_layer_adjustment M2 0.45
@@ -43,11 +40,91 @@ if {[info exists env(ALLOW_CONGESTION)] && $env(ALLOW_CONGESTION)} {
 } else {
     set congestion {-congestion_iterations 100}
 }
-global_route {*}$congestion -verbose \
-    -congestion_report_file $reports/route_congestion.rpt
-estimate_parasitics -global_routing
-report_stage global_route
-elapsed "global route"
+if {$step == 1} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement -max_displacement {27 54}
+    elapsed "repair_design"
+    global_route {*}$congestion -verbose \
+        -congestion_report_file $reports/route_congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage global_route
+    elapsed "global route"
+}
+
+# ---------------------------------------------------------------------------
+# Transition repair by upsizing
+# ---------------------------------------------------------------------------
+# On global-route parasitics, after the timing repair, each driver of a pin
+# over the cap less 10% takes the next drive strength of its own kind and
+# flavour. Buffering at this point, even on global-route parasitics, undid
+# the timing repair (run 8 trials: -434.5 ps after 2,656 buffers), and the
+# nets that exceed the cap once routed are mostly short nets with weak
+# drivers whose routes detour (run 7: 446 of 498 nets had a fanout under 4).
+proc next_size {master} {
+    if {![regexp {^([A-Z0-9]+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind size flavour]} {
+        return ""
+    }
+    set best ""
+    set best_size 1000
+    foreach cell [get_lib_cells ${kind}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {![regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$flavour\$" $name -> other]} continue
+        if {[get_property $cell dont_use]} continue
+        if {$other > $size && $other < $best_size} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
+    global reports
+    for {set round 0} {$round < $rounds} {incr round} {
+        set_max_transition $limit [current_design]
+        sta::redirect_file_begin $reports/transition_round$round.txt
+        report_check_types -max_slew -violators
+        sta::redirect_file_end
+        set_max_transition $::grade(data_slew_ps) [current_design]
+        set drivers [dict create]
+        set file [open $reports/transition_round$round.txt]
+        while {[gets $file line] >= 0} {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $inst] [list [get_property $inst ref_name] [get_full_name $net]]
+            }
+        }
+        close $file
+        set resized 0
+        set stuck 0
+        set buffered 0
+        dict for {name driver} $drivers {
+            lassign $driver master net
+            set bigger [next_size $master]
+            if {[string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clkload)} $name]} continue
+            if {$bigger ne ""} {
+                replace_cell $name $bigger
+                incr resized
+            } elseif {$buffer_stuck} {
+                # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [string map {[ \\[ ] \\]} $net] \
+                    -buffer_name transition_buffer_${round}_$buffered -net_name transition_net_${round}_$buffered
+                incr buffered
+            } else {
+                incr stuck
+            }
+        }
+        estimate_parasitics -global_routing
+        puts "transition round $round: [dict size $drivers] drivers over $limit ps, $resized upsized, $buffered buffered, $stuck without a larger size"
+        if {!$resized && !$buffered} break
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Timing repair on global routes
@@ -60,19 +137,87 @@ elapsed "global route"
 # (an edge usage of 65535 on M6). The moved cells are legalized and the
 # whole design is routed again, which takes under three minutes when the
 # layout has no overflow.
-if {![info exists env(ROUTE_REPAIR)] || $env(ROUTE_REPAIR)} {
+proc next_step {step database} {
+    global flow_dir
+    write_db $flow_dir/$database.odb
+    set log $flow_dir/logs/global_route_step$step.log
+    if {[catch {exec env GROUTE_STEP=$step openroad -no_init -no_splash -exit [info script] > $log 2>@1}]} {
+        puts [exec tail -30 $log]
+        error "global route step $step failed: see $log"
+    }
+    puts [exec grep -E "^(stage|setup WNS|hold WNS|cells|utilization|transition round|global route after)" $log]
+    exit
+}
+
+set repair [expr {![info exists env(ROUTE_REPAIR)] || $env(ROUTE_REPAIR)}]
+if {$repair && $step == 1} {
     if {![info exists env(SETUP_REPAIR)] || $env(SETUP_REPAIR)} {
         repair_timing -setup -max_utilization 80
     }
-    repair_timing -hold -hold_margin 5 -max_utilization 80
+    # Routing took FF hold from +2.5 ps at this stage to -5.4 ps on the
+    # extracted wires (run 7), so the margin covers that loss.
+    repair_timing -hold -hold_margin 10 -max_utilization 80
+    elapsed "timing repair"
+    upsize_for_transition 72 3
+    detailed_placement -max_displacement {27 54}
+    elapsed "transition repair"
+    next_step 2 global_route_upsized
+}
+
+# The larger drivers load the stages ahead of them and speed up short paths
+# (run 7 database: TNS -110 to -790 ps, FF hold +2.5 to -15.5 ps without a
+# second repair), so setup and hold are repaired again without undoing the
+# upsizing.
+if {$step == 2} {
+    global_route {*}$congestion
+    estimate_parasitics -global_routing
+    report_stage global_route_upsized
+    repair_timing -setup -max_utilization 80 -skip_buffer_removal -skip_size_down
+    repair_timing -hold -hold_margin 10 -max_utilization 80
     detailed_placement -max_displacement {27 54}
     check_placement
-    elapsed "repair"
+    elapsed "repair after upsizing"
+    next_step 3 global_route_retimed
+}
+
+# The second repair and the new routes leave a few hundred pins over the cap
+# (289 in run 8). Their drivers are upsized once more, a driver with no larger
+# size gets a buffer, and the design is routed again.
+if {$step == 3} {
+    global_route {*}$congestion
+    estimate_parasitics -global_routing
+    report_stage global_route_retimed
+    # Without a repair_timing call ahead of it in the session, the first
+    # resize after a new global route stopped with EST-0104.
+    repair_timing -setup -setup_margin 5 -max_utilization 80 -skip_buffer_removal -skip_size_down
+    upsize_for_transition 72 2 1
+    detailed_placement -max_displacement {27 54}
+    check_placement
+    elapsed "transition repair"
+    next_step 4 global_route_buffered
+}
+
+# The buffers of the last step sit on some critical nets (run 8: setup +5.2
+# to -63.1 ps), so setup and hold are repaired once more before the final
+# global route.
+if {$step == 4} {
+    global_route {*}$congestion
+    estimate_parasitics -global_routing
+    report_stage global_route_buffered
+    repair_timing -setup -max_utilization 80 -skip_buffer_removal -skip_size_down
+    repair_timing -hold -hold_margin 10 -max_utilization 80
+    detailed_placement -max_displacement {27 54}
+    check_placement
+    elapsed "repair after buffering"
     grt::clear_route_guides
     global_route {*}$congestion -verbose \
         -congestion_report_file $reports/route_congestion_repaired.rpt
     estimate_parasitics -global_routing
     report_stage global_route_repaired
+    sta::redirect_file_begin $reports/global_route_electrical.txt
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+    puts "global route after repair: [sta::max_slew_violation_count] pins over the transition cap"
     elapsed "global route after repair"
 }
 report_worst_paths global_route 20
