@@ -11,7 +11,8 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. Each finding is given in the following table with its failing case, its severity, the
+reading of the fixed plan. L1 to L5 are causes that the routed runs 7 and 8 found and that the plan should have
+caught. Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
 density, the floorplan drop estimate and the cell count. The first routed run gives hold at FF and setup at
@@ -145,3 +146,36 @@ SS_aged into the macros.
      - A later frame's keys wait before hash stage 1 until every command of earlier configuration frames has
        completed.
      - config
+   * - L1
+     - The binding read, the 55-bit tag compare, the lowest-slot select and the group mux shared one cycle, and
+       the budget left out the wire from the macro pins. Routed, the path missed setup by 13.4 ps at SS_aged.
+     - serious
+     - The match bits and groups are registered after the compare, and the select follows in the next cycle.
+       The lookup takes one cycle more and the first beat leaves in cycle 17 of the 18 allowed.
+     - latency, run 8 sign-off
+   * - L2
+     - F0 abutted T0 with both pin columns on one edge, so T0's lowest read data pins met F0's top pins. The
+       router left an M4 spacing violation there in runs 6 and 7.
+     - minor
+     - F0 stands 4.32 um below T0, so their halos meet and no row lies between them.
+     - run 8 routing
+   * - L3
+     - Synthesis merged array words into wide registers and recoded two state machines, so the RTL check could
+       not pair 2,145 registers with the RTL.
+     - minor
+     - Arrays are mapped to one register per word before the memory passes, state machines keep their RTL
+       encoding and flops keep their RTL names.
+     - run 8 sign-off, rtl check
+   * - L4
+     - Electrical repair ran on placement estimates only, and timing repair after it resized and unbuffered
+       nets. Routed, 1,305 pins exceeded the 80 ps transition cap, mostly short nets with weak drivers whose
+       routes detour.
+     - serious
+     - Drivers of pins over 72 ps on global-route parasitics are upsized after the timing repair, and drivers
+       with no larger size are buffered, with setup and hold repaired again after each step.
+     - run 8 sign-off, electrical check
+   * - L5
+     - Hold was repaired to 5 ps before routing, and routing cost 7.9 ps at FF.
+     - minor
+     - The hold margin before routing is 10 ps.
+     - run 8 sign-off

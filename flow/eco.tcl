@@ -74,6 +74,14 @@ foreach net [$block getNets] {
 
 define_process_corner -ext_model_index 0 X
 extract eco_before
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read. Read before extraction, they took
+# another register than sign-off does, and one input path read +9.3 ps here
+# and -0.002 ps in sign-off (run 8). Read again on the extracted wires, with
+# both corners loaded, the same path reads -4.7 ps, on the safe side.
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage eco_before
 report_worst_paths eco_before 20
 elapsed "extraction"

@@ -47,6 +47,8 @@ write_spef $flow_dir/final.spef
 foreach corner {SS_aged FF} {
     read_spef -corner $corner $flow_dir/final.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Reports

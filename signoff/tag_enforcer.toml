@@ -47,10 +47,12 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 # Crossings and inserted scan
 # ---------------------------------------------------------------------------
 # The aging tick toggles once a reference period and is synchronized into the
-# core domain, where the fragment state turns each change into a tick.
+# core domain, where the fragment state turns each change into a tick. The
+# toggle flop is named after the net it drives (tick_toggle), as synthesis
+# names every flop after its output.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_aging.tick_toggle"]
+from   = ["tick_toggle"]
 reason = "aging tick toggle from ref_clk, two-stage synchronizer in the fragment state"
 
 # Scan flops and chains are stitched after placement, so the synthesized
