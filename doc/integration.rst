@@ -10,14 +10,16 @@ Tag Enforcer Integration Notes
 ========
 
 The tag enforcer is one flat hard block, ``tag_enforcer``, closed on ASAP7 at the long-life grade (aged SS,
-0.63 V, 100 C, cell delays +7%) with a 1.06 GHz core clock. It holds nine SRAM macros and, in run 7, 68,620
-cells without taps, fill and decaps. The die of run 7 is 233.28 x 159.84 um (37,287.5 um2). Ingress pins are on
-the west edge and egress pins on the east edge, both on M4. Clocks, resets and scan pins are on the south edge, on
-M5. The supply pins are on M9.
+0.63 V, 100 C, cell delays +7%) with a 1.06 GHz core clock. It holds nine SRAM macros and, in run 8, 68,725
+standard cells without the macros, taps, fill and decaps. The die of run 8 is 233.28 x 159.84 um (37,287.5 um2),
+as in run 7. Ingress pins are on the west edge and egress pins on the east edge, both on M4. Clocks, resets and
+scan pins are on the south edge, on M5. The supply pins are on M9.
 
-The block is not signed off. Run 7, the last whole sign-off run, missed setup by 13.4 ps and hold by 0.28 ps, and
-left data transitions over the 80 ps cap and one routing violation open (README, signoff/pending). The views below
-are built from that run's database, and every figure in these notes names the run that made it.
+The block is not signed off. Run 8, the last whole sign-off run, missed setup at SS_aged by 0.002 ps on one
+ingress path (``in_data[53]``) and met hold at every corner. It left data transitions over the 80 ps cap and three
+clock pins over the 50 ps clock cap at TT open (README, signoff/pending), and the aging tick crossing has no entry
+in the sign-off configuration. The hand-off views of section 3 were built from the database of run 7, and every
+figure in these notes names the run that made it.
 
 2. Instances on the controller
 ==============================
@@ -33,10 +35,12 @@ is placed with its ingress edge facing the packet buffer and its egress edge fac
 blocks M1 to M8 over the whole outline, so no chip signal can cross a copy, and M9 carries only the block's supply
 straps. Chip-level timing can use the Liberty models, one per corner. Flat timing needs the netlist once and the
 SPEF once per copy (``read_spef -path u_enforcer0 tag_enforcer.spef`` and so on), at about 274,000 instances for
-the four copies without physical-only cells.
+the four copies of the run 7 netlist without physical-only cells.
 
-Hold at FF was 0.28 ps short inside the block in run 7 (a template macro data input). Flat timing of four copies
-will show the same miss in each of them until the block closes it.
+Hold at FF was met inside the block in run 8 with 5.0 ps of slack (a scan path into
+``u_egress.decision_write[0]``). The hand-off views are those of run 7, which was 0.28 ps short at FF (a template
+macro data input), and flat timing of four copies with them will show that miss in each copy until views are built
+from run 8.
 
 3. Hand-off views
 =================
@@ -133,16 +137,18 @@ mode ``shift``.
 
 The chip meets the budgets when its tree brings the edge to the block's port registers at the same time as to its
 own registers at the other end of each port path. The block's own tree adds the insertion delays in the next
-table between the ``clk`` pin and its registers, and the Liberty models carry them, so chip timing with the models
-counts each budget from the right edge. The port registers stood within 18.4 ps of their mean in the sign-off of
-run 7, against a bar of 30 ps.
+table between the ``clk`` pin and its registers. The Liberty models carry the insertion delays of the run they were
+written from, so chip timing with the models counts each budget from the right edge. The models of section 3 come
+from run 7, whose mean arrivals were 341.8 ps at SS_aged, 234.8 ps at TT and 188.0 ps at FF. In the sign-off of
+run 8 the 667 port registers of ``clk`` stood within 36.9 ps of their mean, against a bar of 47.15 ps (5% of the
+period). Note that this bar differs from the fixed 30 ps of run 7, where the registers stood within 18.4 ps.
 
 =========  =====================================  ===================================
-Corner     Mean arrival at the registers (run 7)  Port registers (run 7)
+Corner     Mean arrival at the registers (run 8)  Farthest port register (run 8)
 =========  =====================================  ===================================
-SS_aged    341.8 ps                               320.0 to 340.4 ps
-TT         234.8 ps                               220.8 to 237.6 ps
-FF         188.0 ps                               176.3 to 193.1 ps
+SS_aged    308.9 ps                               272.0 ps (36.9 ps early)
+TT         213.0 ps                               191.0 ps (22.0 ps early)
+FF         170.9 ps                               155.8 ps (15.1 ps early)
 =========  =====================================  ===================================
 
 5. Clocks and resets
@@ -186,23 +192,21 @@ after a core reset, and a fragment piece in the first cycle after a reference re
 =======
 
 The block is full scan with 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
-placement. ``scan_en`` at 1 selects shift, in which both clocks run at 100 MHz. The chains of run 7 are given in
+placement. ``scan_en`` at 1 selects shift, in which both clocks run at 100 MHz. The chains of run 8 are given in
 the following table, from the stitching report.
 
 =========  ===========  ======================  =================================
 Chains     Clock        Flops each              Load at 100 MHz
 =========  ===========  ======================  =================================
-0 to 14    ``clk``      559 or 560 (8,390 in    5.6 us for the longest chain
-                        all)
+0 to 14    ``clk``      563 (8,445 in all)      5.6 us
 15         ``ref_clk``  11                      0.11 us
 =========  ===========  ======================  =================================
 
-The chains of ``clk`` are 560 flops long for chains 0, 3, 6, 9 and 12 and 559 for the others. Every scan flop
-(``SDFH``) drives the next one from its inverted output, so the data inverts at every stage, and the polarity of
-each chain follows from its netlist. The chains hold every flop of the block and no memory, and no chain ends on
-a synchronizer's first stage. The memories are outside the chains. The scan shift simulation (``make scan-sim``)
-shifts a pattern through every chain of the final netlist. Capture with ``scan_en`` at 0 is covered by the timing
-of mode ``func``. No test patterns are handed over.
+Every scan flop (``SDFH``) drives the next one from its inverted output, so the data inverts at every stage, and
+the polarity of each chain follows from its netlist. The chains hold every flop of the block and no memory, and no
+chain ends on a synchronizer's first stage. The memories are outside the chains. The scan shift simulation
+(``make scan-sim``) shifts a pattern through every chain of the final netlist. Capture with ``scan_en`` at 0 is
+covered by the timing of mode ``func``. No test patterns are handed over.
 
 7. Supplies and static drop
 ===========================
@@ -230,16 +234,17 @@ The chip must feed each copy at these sites or closer together, aligned to the c
 judged for any other arrangement.
 
 The limit is 2% of the supply per rail, and it covers the chip's and the block's drop together, because their
-drops add. The block's share, measured by the whole sign-off run of run 7 at TT with 90.7 mW on the workload, and
+drops add. The block's share, measured by the whole sign-off run of run 8 at TT with 90.4 mW on the workload, and
 the share it leaves to the chip's bumps, package and grid down to the block's M9 pins, are given in the following
 table.
 
 ======  ====================================  =================================
-Rail    Block drop (run 7)                    Left to the chip (run 7)
+Rail    Block drop (run 8)                    Left to the chip (run 8)
 ======  ====================================  =================================
-VDD     1.34% (9.35 mV), at the fragment      0.66% (4.65 mV)
+VDD     1.34% (9.37 mV), at the fragment      0.66% (4.63 mV)
         state macro
-VSS     1.33% (9.31 mV)                       0.67% (4.69 mV)
+VSS     1.29% (9.06 mV), at a clock leaf      0.71% (4.94 mV)
+        buffer
 ======  ====================================  =================================
 
 8. Memory power and estimates
@@ -259,15 +264,15 @@ all                  9                  40 mW
 ===================  ======  =========  ==========
 
 The sign-off adds the assumed power to what each macro's Liberty view gives on the workload, about 3.0 mW each,
-so run 7 counted 67.0 mW of memory power (27.0 from Liberty, 40.0 assumed) within its 90.7 mW. The drop of
+so run 8 counted 67.0 mW of memory power (27.0 from Liberty, 40.0 assumed) within its 90.4 mW. The drop of
 section 7 was judged at that power.
 
-The figures that rest on the typical-only memory views are estimates. They are the timing of every path into or
-out of a memory, at every corner (the slow corner uses an aged copy of the typical view, and the SDC derates the
-memories by 10%), which includes the setup miss of run 7 (a binding macro read) and its hold miss at FF (a
-template macro data input), the memory power, and with it the total power (90.7 mW), the static drop and the
-share left to the chip. The port arcs of the timing models start or end at registers and pass no memory. The
-memories' layouts are empty cells, so DRC and LVS inside their outlines were not checked.
+The figures that rest on the typical-only memory views are estimates. They are the timing of every path into or out
+of a memory, at every corner (the slow corner uses an aged copy of the typical view, and the SDC derates the
+memories by 10%), the memory power, and with it the total power (90.4 mW in run 8), the static drop and the share
+left to the chip. The setup miss of run 8 is on an ingress path that passes no memory, and it is not an estimate.
+The port arcs of the timing models start or end at registers and pass no memory. The memories' layouts are empty
+cells, so DRC and LVS inside their outlines were not checked.
 
 9. Grade setup script
 =====================
