@@ -67,6 +67,20 @@ proc driver_through_buffers {pin pattern} {
 
 proc launcher_of {pin} { driver_through_buffers $pin *DF* }
 
+# The register that drives an output port (through the port's own net and
+# buffers), or an empty string
+proc port_launcher {name} {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} { return "" }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    set inst [[lindex $drivers 0] instance]
+    if {[string match *DF* [get_property $inst ref_name]]} { return $inst }
+    set input [$inst find_pin A]
+    if {$input eq "NULL"} { return "" }
+    launcher_of $input
+}
+
 # A register clocked through an ICG whose SE is at 1
 proc held_open {register} {
     if {$register eq "" || [$register find_pin CLK] eq "NULL"} { return 0 }
@@ -273,7 +287,7 @@ switch $check {
         # OpenSTA passes no clock edge through an ICG whose SE is held at 1,
         # so in mode shift the registers behind the clock gates are left
         # untimed (the sign-off times them), and so are the scan inputs
-        # that those registers drive. Such endpoints are counted apart, and
+        # and the scan outputs that those registers drive. Such endpoints are counted apart, and
         # any other unconstrained endpoint fails.
         sta::redirect_string_begin
         check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks
@@ -290,9 +304,13 @@ switch $check {
                 set pin [get_pins -quiet $name]
                 if {[llength $pin] && ([held_open [$pin instance]] || ([$pin port_name] eq "SI" && [held_open [launcher_of $pin]]))} {
                     incr gated
-                } else {
-                    lappend other $name
+                    continue
                 }
+                if {![llength $pin] && [held_open [port_launcher $name]]} {
+                    incr gated
+                    continue
+                }
+                lappend other $name
                 continue
             }
             if {[string trim $line] ne ""} { lappend other $line }
