@@ -256,7 +256,7 @@ scan-sim-selftest: finish
 
 # Clock wire length by layer (trunk on M6 and M7 apart from pin access)
 clock-wire: finish
-	openroad -python -no_splash -exit scripts/clock_wire_report.py $(FLOW)/final.odb \
+	set -o pipefail; openroad -python -no_splash -exit scripts/clock_wire_report.py $(FLOW)/final.odb \
 	    | tee $(FLOW)/reports/clock_wire.txt
 
 # Latency and skew per clock and corner on the extracted design

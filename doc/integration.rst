@@ -15,11 +15,11 @@ standard cells without the macros, taps, fill and decaps. The die of run 8 is 23
 as in run 7. Ingress pins are on the west edge and egress pins on the east edge, both on M4. Clocks, resets and
 scan pins are on the south edge, on M5. The supply pins are on M9.
 
-The block is not signed off. Run 8, the last whole sign-off run, missed setup at SS_aged by 0.002 ps on one
-ingress path (``in_data[53]``) and met hold at every corner. It left data transitions over the 80 ps cap and three
-clock pins over the 50 ps clock cap at TT open (README, signoff/pending), and the aging tick crossing has no entry
-in the sign-off configuration. The hand-off views of section 3 were built from the database of run 7, and every
-figure in these notes names the run that made it.
+The block is not signed off. The release run (release2, the flow of commit c76be4b from a clean checkout) met
+setup at SS_aged with 6.4 ps of slack and hold at every corner. It left data transitions over the 80 ps cap and
+three clock pins over the 50 ps clock cap at TT open (README, signoff/pending). The hand-off views of section 3
+were read back on the release run's database. The other figures in these notes come from run 8, whose database
+equals the release run's up to the repair after routing, and each names the run that made it.
 
 2. Instances on the controller
 ==============================
@@ -34,13 +34,11 @@ The port budgets of section 4 leave the chip 613 ps on the ingress side and 377 
 is placed with its ingress edge facing the packet buffer and its egress edge facing its fabric port. The abstract
 blocks M1 to M8 over the whole outline, so no chip signal can cross a copy, and M9 carries only the block's supply
 straps. Chip-level timing can use the Liberty models, one per corner. Flat timing needs the netlist once and the
-SPEF once per copy (``read_spef -path u_enforcer0 tag_enforcer.spef`` and so on), at about 274,000 instances for
-the four copies of the run 7 netlist without physical-only cells.
+SPEF once per copy (``read_spef -path u_enforcer0 tag_enforcer.spef`` and so on), at about 275,000 instances for
+the four copies of the release netlist without physical-only cells (68,734 each).
 
 Hold at FF was met inside the block in run 8 with 5.0 ps of slack (a scan path into
-``u_egress.decision_write[0]``). The hand-off views are those of run 7, which was 0.28 ps short at FF (a template
-macro data input), and flat timing of four copies with them will show that miss in each copy until views are built
-from run 8.
+``u_egress.decision_write[0]``), and the release run's views carry the same repair.
 
 3. Hand-off views
 =================
@@ -94,16 +92,16 @@ sources and reads nothing, names leaf pins and ports only, and states its port b
 clock arrival is nearest the mean (``-reference_pin``). The memory derates name ``*/fakeram*``, so the file reads
 with the views of any corner.
 
-The run 7 read-back gave the figures in the following table.
+The read-back of the release run's views (release2) gave the figures in the following table.
 
 ========================================  ==============================================================
-Item                                      Run 7
+Item                                      Release run
 ========================================  ==============================================================
-``clk`` to ``out_valid`` in each model    464.5 ps at SS_aged, 315.5 ps at TT, 247.8 ps at FF
+``clk`` to ``out_valid`` in each model    439.2 ps at SS_aged, 300.2 ps at TT, 236.9 ps at FF
 arcs from ``clk`` in each model           526
 pins                                      357 signal pins in the abstract, each model and each netlist
-netlist cells                             68,620 without and 169,591 with taps, fill and decaps
-slack on the hand-off views, SS_aged      setup -13.4 ps, hold 11.9 ps in mode ``func``
+netlist cells                             68,734 without and 169,018 with taps, fill and decaps
+slack on the hand-off views, SS_aged      setup +6.4 ps, hold 8.4 ps in mode ``func``
 ========================================  ==============================================================
 
 4. Port timing
@@ -139,8 +137,8 @@ The chip meets the budgets when its tree brings the edge to the block's port reg
 own registers at the other end of each port path. The block's own tree adds the insertion delays in the next
 table between the ``clk`` pin and its registers. The Liberty models carry the insertion delays of the run they were
 written from, so chip timing with the models counts each budget from the right edge. The models of section 3 come
-from run 7, whose mean arrivals were 341.8 ps at SS_aged, 234.8 ps at TT and 188.0 ps at FF. In the sign-off of
-run 8 the 667 port registers of ``clk`` stood within 36.9 ps of their mean, against a bar of 47.15 ps (5% of the
+from the release run, whose clock tree is run 8's, so they carry the mean arrivals of the next table. In the
+sign-off of run 8 the 667 port registers of ``clk`` stood within 36.9 ps of their mean, against a bar of 47.15 ps (5% of the
 period). Note that this bar differs from the fixed 30 ps of run 7, where the registers stood within 18.4 ps.
 
 =========  =====================================  ===================================

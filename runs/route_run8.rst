@@ -109,3 +109,45 @@ clock tree and repair                                               +0.4 ps     
 The last step halved the pins over the cap for 16.5 ps of setup on five endpoints, all behind
 ``u_egress.next_header`` (the header or data select of the 128 output bits). Overflow was zero at every step and
 the utilization 59.4%.
+
+Detailed route, repair and sign-off
+-----------------------------------
+
+The detailed router ended at zero violations after five rounds (17,132 after the first), in 1,360 s for the whole
+stage. F0's new place removed the M4 spacing violation of runs 6 and 7. The figures after routing are given in
+the following table.
+
+================================================  ===========  =========  ===========================
+Step                                              Setup WNS    FF hold    Other
+================================================  ===========  =========  ===========================
+extracted, before the repair stage                -26.6 ps     +1.4 ps    TNS -143.8 ps
+repair stage, own view (64 threshold swaps)       +6.4 ps      +5.0 ps
+final stage, extracted afresh                     +6.4 ps      +5.0 ps    68,725 cells
+``signoff run`` (flow of commit 26eab1f)          -0.002 ps    +5.03 ps   one endpoint, ``in_data[53]``
+================================================  ===========  =========  ===========================
+
+The repair stage and the final stage agree exactly, so the correlation fix holds. The worst paths before the
+repair all started at ``u_egress.next_header``, through a chain of seven wire buffers to the far skid and output
+registers, and the swaps closed them.
+
+The whole sign-off run on this database gave SIGNOFF FAIL with 22 checks passed. The failures were these:
+
+* slack: setup -0.002 ps on one input path (``in_data[53]`` to ``u_parser.current[53]``), which the flow read at
+  +9.3 ps. The port budget's reference register is picked when the constraints are read, and the repair and
+  final stages read them before the wires were extracted. Both stages now read them again after extraction,
+  where the path reads -4.7 ps, on the safe side (commit c76be4b).
+* crossings: the aging toggle flop is now named after the net it drives (``tick_toggle``), so the configuration's
+  entry for ``u_aging.tick_toggle`` matched nothing. The entry follows the name (commit c76be4b).
+* clocks: 77.1 ps of clock transition at TT on three pins. The tree builder hung ``fifo_wdata[43]`` straight on a
+  level-5 branch net (``clknet_5_16_0_clk_regs``, 50 um across) instead of under a leaf buffer. This is open.
+* electrical (open): 290 pins over the 80 ps cap at SS_aged (run 7: 1,305), 62 at TT (268) and 55 at FF (106).
+  The worst, 263 ps at every corner, lies on the inputs of ``_56058_`` and ``_56086_``.
+* stale rows: hold, routing and both rtl rows of signoff/pending had nothing left to fail under them, so the
+  check failed until they were removed. The rtl check proved the final netlist against the RTL (31 of 27,156
+  points on 20,000 random cycles, in the parser's beat counters), so the synthesis fix closed it.
+
+The clock wire report gave 79.5% of the wire above the leaf buffers on M6 and M7, with 70 stretches over 4 um on
+M4 and M5 (run 7: 77.5% and 84). A global route of the same database with no overflow rounds
+(``-congestion_iterations 0``) left 12 trunk nets with such stretches in their guides, none in the FIFO, and the
+flow's route, which took five overflow rounds, left 72, 43 of them in the FIFO word trees. The router's overflow
+rounds therefore reroute clock nets below their layer range. No fix was tried in this run.

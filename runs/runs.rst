@@ -114,3 +114,26 @@ without macros (11,900 um2).
      - 68,611
      - 9,204
      - route_run7
+   * - 8
+     - 2079964, 32 columns (binding match register)
+     - transition repair at global route, correlated repair stage; routed, repaired, whole sign-off run
+     - +0.4 after the tree; -16.7 at global route after repair; -26.6 extracted; +6.4 after swaps; -0.002 at
+       sign-off
+     - -0.144 extracted; 0.0 after swaps
+     - +9.1 FF at global route; +1.4 FF extracted; +5.03 FF at sign-off
+     - 0
+     - 0
+     - 68,725
+     - 9,257
+     - route_run8
+   * - release2
+     - 2079964 (flow c76be4b), 32 columns
+     - release run: one make signoff from a clean checkout, whole recorded sign-off run
+     - -16.7 at global route after repair; -26.6 extracted; +5.2 after swaps; +6.4 at sign-off
+     - -0.144 extracted; 0.0 after swaps
+     - +9.1 FF at global route; +1.4 FF extracted; +5.03 FF at sign-off
+     - 0
+     - 0
+     - 68,725
+     - 9,257
+     - release_run
