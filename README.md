@@ -38,10 +38,10 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 | target | required | measured | from |
 |---|---|---|---|
 | core clock at SS_aged (aged, +7% cell delay) | 0.943 ns (1.06 GHz) | every stage and sign-off at 0.943 ns | all runs |
-| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +6.4 ps (worst of 18,379 endpoints) | release2 sign-off |
+| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +6.4 ps (`u_fifo.read_index[3]` to `bind_req_wdata[67]`) | release2 sign-off |
 | hold slack, every mode and corner | 0 or better | +5.0 ps at FF, +8.6 ps at TT, +8.4 ps at SS_aged | release2 sign-off |
 | shift mode slack at 100 MHz | 0 or better | setup +5.46 ns, hold +5.0 ps at worst | release2 sign-off |
-| data transition | 80 ps at most | 290 pins over at SS_aged (worst 263 ps), 62 at TT, 55 at FF, open (run 7: 1,305, 268 and 106) | release2 sign-off |
+| data transition | 80 ps at most | 289 pins over at SS_aged (worst 263 ps), 62 at TT, 55 at FF, open (run 7: 1,305, 268 and 106) | release2 sign-off |
 | clock transition | 50 ps at most | 77.1 ps at TT on 3 pins (one flop hung on a branch net of the tree), open | release2 sign-off |
 | port registers against their mean clock arrival | 5% of the period (47.2 ps), the sign-off's bar | 36.9 ps (sign-off), 41.6 ps on the own report's late arrivals | release2 sign-off |
 | clock skew and insertion | reported | 79.8 ps register skew, 333.6 ps mean insertion at SS_aged (`make clock-skew`); 73.2 ps skew in sign-off | release2 sign-off |
@@ -49,7 +49,7 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 | routing | no violation | 0 violations | release2 sign-off |
 | DRC | no class beyond a stock block's | no violation on the 77 windows drawn (of 384) | release2 sign-off |
 | LVS | clean | clean (memories as their LEF pins) | release2 sign-off |
-| static drop | 2% per rail at most | 1.34% (9.37 mV) on VDD, 1.29% (9.06 mV) on VSS | release2 sign-off |
+| static drop | 2% per rail at most | 1.34% (9.37 mV) on VDD, 1.30% (9.07 mV) on VSS | release2 sign-off |
 | power on the workload | reported | 90.4 mW (memories by their stated power) | release2 sign-off |
 | global route overflow | 0 | 0 | release2 |
 | die area (outline of the freeze) | 37,300 um2 at most | 37,287.5 um2 (233.28 x 159.84 um) | release2 sign-off |
