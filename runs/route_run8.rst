@@ -151,3 +151,9 @@ M4 and M5 (run 7: 77.5% and 84). A global route of the same database with no ove
 (``-congestion_iterations 0``) left 12 trunk nets with such stretches in their guides, none in the FIFO, and the
 flow's route, which took five overflow rounds, left 72, 43 of them in the FIFO word trees. The router's overflow
 rounds therefore reroute clock nets below their layer range. No fix was tried in this run.
+
+The repair and final stages were then run again on run 8's routed database with commit c76be4b (4 threads). The
+repair stage read -26.6 ps before and +5.2 ps after 142 swaps, the final stage the same, and
+``signoff run --only slack,crossings,clocks`` gave setup +6.36 ps and hold +5.03 ps with every slack item
+passing, the crossings passing and the clocks open only on the three pins above. The release run repeats this
+from a clean checkout (run record "Release run: one make signoff from a clean checkout").
