@@ -56,7 +56,8 @@ STITCH_HASH    := $(call digest,$(PLACE_HASH),flow/stitch.tcl $(FLOW_TCL))
 CTS_HASH       := $(call digest,$(STITCH_HASH),flow/cts.tcl $(FLOW_TCL))
 GROUTE_HASH    := $(call digest,$(CTS_HASH),flow/global_route.tcl $(FLOW_TCL))
 ROUTE_HASH     := $(call digest,$(GROUTE_HASH),flow/route.tcl $(FLOW_TCL))
-ECO_HASH       := $(call digest,$(ROUTE_HASH),flow/eco.tcl $(FLOW_TCL))
+SLEW_HASH      := $(call digest,$(ROUTE_HASH),flow/slew.tcl $(FLOW_TCL))
+ECO_HASH       := $(call digest,$(SLEW_HASH),flow/eco.tcl $(FLOW_TCL))
 FINISH_HASH    := $(call digest,$(ECO_HASH),flow/finish.tcl $(FLOW_TCL))
 GDS_HASH       := $(call digest,$(FINISH_HASH),flow/gds.py)
 DROP_HASH      := $(call digest,$(PDN_HASH),flow/drop.tcl $(FLOW_TCL))
@@ -77,7 +78,7 @@ endef
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-.PHONY: grade synth floorplan scan pdn global-place place stitch cts global-route route eco finish gds drop drop-selftest \
+.PHONY: grade synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds drop drop-selftest \
         clean check-floorplan check-floorplan-selftest
 
 grade:     $(STAMPS)/grade.$(GRADE_HASH)
@@ -91,6 +92,7 @@ stitch:    $(STAMPS)/stitch.$(STITCH_HASH)
 cts:       $(STAMPS)/cts.$(CTS_HASH)
 global-route: $(STAMPS)/global_route.$(GROUTE_HASH)
 route:     $(STAMPS)/route.$(ROUTE_HASH)
+slew:      $(STAMPS)/slew.$(SLEW_HASH)
 eco:       $(STAMPS)/eco.$(ECO_HASH)
 finish:    $(STAMPS)/finish.$(FINISH_HASH)
 gds:       $(STAMPS)/gds.$(GDS_HASH)
@@ -129,7 +131,10 @@ $(STAMPS)/global_route.$(GROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/global_route.$(GROUTE_HASH)
 	$(call run,route,$(OPENROAD) flow/route.tcl,$(ROUTE_HASH))
 
-$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/slew.$(SLEW_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	$(call run,slew,$(OPENROAD) flow/slew.tcl,$(SLEW_HASH))
+
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/slew.$(SLEW_HASH)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl,$(ECO_HASH))
 
 $(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/eco.$(ECO_HASH)

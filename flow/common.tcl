@@ -211,3 +211,23 @@ proc report_worst_paths {stage {count 20}} {
         -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.txt
     puts [exec cat $reports/${stage}_worst.txt]
 }
+
+# The next drive strength of a cell of the same kind and flavour, or "" at the
+# largest (transition repair at global route and on the routed database).
+proc next_size {master} {
+    if {![regexp {^([A-Z0-9]+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind size flavour]} {
+        return ""
+    }
+    set best ""
+    set best_size 1000
+    foreach cell [get_lib_cells ${kind}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {![regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$flavour\$" $name -> other]} continue
+        if {[get_property $cell dont_use]} continue
+        if {$other > $size && $other < $best_size} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}

@@ -117,6 +117,38 @@ puts [exec cat $reports/cts_branch_registers.txt]
 elapsed "branch registers"
 
 # ---------------------------------------------------------------------------
+# Clock port buffer
+# ---------------------------------------------------------------------------
+# The port on the south edge feeds the register tree's delay buffer and the
+# gates' root buffer over 100 um of wire (half perimeter), and the port's
+# driving cell gave both 91.7 ps at SS_aged against the 80 ps cap (run 9).
+# A buffer beside the port drives that wire. Every clock path gains it
+# alike, and the port budgets count from the tree's mean arrival. It sits in
+# the row nearest the port, so that the port's own net stays under 4 um.
+set port_net [$block findNet clk]
+set port_pin [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]
+set port_box [$port_pin getBBox]
+set core [$block getCoreArea]
+set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 3000)}]
+set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_port]
+set port_branch [odb::dbNet_create $block clknet_port]
+$port_branch setSigType CLOCK
+$port_buffer setLocation $port_x $port_y
+$port_buffer setPlacementStatus PLACED
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend port_loads $iterm }
+}
+foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $port_branch
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_branch
+puts "clock port buffer clkbuf_port at ([expr {$port_x / 1000.0}], [expr {$port_y / 1000.0}]) um, [llength $port_loads] loads"
+
+# ---------------------------------------------------------------------------
 # Memory clocks on the root
 # ---------------------------------------------------------------------------
 # The port feeds two branches: the register tree behind a delay buffer, and
@@ -129,7 +161,10 @@ set root_buffer [$block findInst clkbuf_0_clk]
 if {$root_buffer eq "NULL"} { error "no root buffer clkbuf_0_clk on the clock port" }
 set root_net [[$root_buffer findITerm Y] getNet]
 
-set memory_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# A memory's clock pin loads 25 fF: behind a BUFx4, it saw 87 ps at SS_aged
+# against the 80 ps cap (run 9, all nine memories), so the buffer is the
+# tree's own BUFx12f.
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set memory_sinks {}
 set index 0
 foreach inst $memories {

@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] common.tcl]
 # one), so the swaps found here are applied to the routed database in a
 # session of its own, which reads nothing else.
 if {[info exists env(ECO_APPLY)]} {
-    read_db $flow_dir/route.odb
+    read_db $flow_dir/slew.odb
     set block [ord::get_db_block]
     set_routing_layers -signal M2-[lindex $grade(signal_layers) end] -clock [join $grade(clock_layers) -]
     read_guides $flow_dir/global_route.guide
@@ -36,7 +36,7 @@ if {[info exists env(ECO_APPLY)]} {
     exit
 }
 
-load_built_stage route
+load_built_stage slew
 set block [ord::get_db_block]
 set started [clock seconds]
 proc elapsed {step} {

@@ -61,24 +61,6 @@ if {$step == 1} {
 # the timing repair (run 8 trials: -434.5 ps after 2,656 buffers), and the
 # nets that exceed the cap once routed are mostly short nets with weak
 # drivers whose routes detour (run 7: 446 of 498 nets had a fanout under 4).
-proc next_size {master} {
-    if {![regexp {^([A-Z0-9]+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind size flavour]} {
-        return ""
-    }
-    set best ""
-    set best_size 1000
-    foreach cell [get_lib_cells ${kind}x*_ASAP7_75t_$flavour] {
-        set name [get_name $cell]
-        if {![regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$flavour\$" $name -> other]} continue
-        if {[get_property $cell dont_use]} continue
-        if {$other > $size && $other < $best_size} {
-            set best $name
-            set best_size $other
-        }
-    }
-    return $best
-}
-
 proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
     global reports
     for {set round 0} {$round < $rounds} {incr round} {

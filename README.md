@@ -127,7 +127,7 @@ repository.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 20 min 1 s from a clean clone of commit ca8e4c7 (16 steps passed) |
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
-| `make synth floorplan scan pdn global-place place stitch cts global-route route eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `eco` repairs timing on the routed database by threshold swaps |
+| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires (resizing, repeaters, the touched cells legalized and the design routed again in detail); `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
 | `make handoff RUN_NAME=release2` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
 | `make handoff-check` | reads every hand-off view back with its tool (scripts/check_handoff.sh); `make handoff-check-selftest` shows it failing on each broken view of tests/cases/handoff_*.sh |
