@@ -59,7 +59,7 @@ if {![info exists env(SLEW_APPLY)]} {
         puts [exec tail -30 $log]
         error "transition repair failed: see $log"
     }
-    puts [exec grep -E "^(before|transition round|resized|legalized|nets with a resized|nets routed again|drivers with no larger size|buffers inserted)" $log]
+    puts [exec grep -E "^(before|transition round|clock buffers over|resized|legalized|nets with a resized|nets routed again|drivers with no larger size|buffers inserted)" $log]
     exit
 }
 
@@ -75,7 +75,10 @@ restore_parasitics
 puts [format "before: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
     [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
 
-set limit [expr {0.9 * $grade(data_slew_ps)}]
+# Every net is routed again in detail at the end, and in the trial on run 9's
+# database nets judged under 72 ps came out at up to 85 ps on their new
+# routes, so the margin is 15%.
+set limit [expr {0.85 * $grade(data_slew_ps)}]
 set masters_before [dict create]
 set status_before [dict create]
 foreach inst [$block getInsts] {
@@ -94,7 +97,7 @@ for {set round 0} {$round < 4} {incr round} {
     set file [open $reports/slew_round$round.txt]
     while {[gets $file line] >= 0} {
         if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
-        # Clock pins keep their own, lower cap and belong to the tree stage.
+        # Clock pins are judged apart, below.
         if {$cap != $limit} continue
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {$pin eq ""} { set pin [get_pins -quiet $name] }
@@ -123,6 +126,43 @@ for {set round 0} {$round < 4} {incr round} {
         [sta::max_slew_violation_count] pins over the cap"
     if {!$resized} break
 }
+# A clock buffer whose net exceeds the cap itself (run 9: a branch net of
+# 120 um feeding nine clock buffers, 84.5 ps) takes the next size once. Clock
+# buffers are left alone under the margin, since each resize moves the
+# arrival of the registers below it.
+sta::redirect_file_begin $reports/slew_clock.txt
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set clock_drivers [dict create]
+set file [open $reports/slew_clock.txt]
+while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} { set pin [get_pins -quiet $name] }
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[regexp {^(clkbuf|delaybuf)} $name] && [string match BUF* $master]} {
+            dict set clock_drivers $name $master
+        }
+    }
+}
+close $file
+set clock_resized 0
+dict for {name master} $clock_drivers {
+    set bigger [next_size $master]
+    if {$bigger eq ""} continue
+    replace_cell $name $bigger
+    incr clock_resized
+}
+restore_parasitics
+puts "clock buffers over the cap: [dict size $clock_drivers], $clock_resized resized,\
+    [sta::max_slew_violation_count] pins over the cap"
+
 proc db_inst {name} {
     foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
         set inst [$::block findInst $candidate]
@@ -162,6 +202,21 @@ while {[gets $file line] >= 0} {
     dict lappend left [get_full_name $net] $pin
 }
 close $file
+proc centre {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+proc spread {points} {
+    set xs {}
+    set ys {}
+    foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
 set inserted {}
 set repeaters 0
 dict for {net_name loads} $left {
@@ -176,24 +231,45 @@ dict for {net_name loads} $left {
     set box [$db_driver getBBox]
     set dx [expr {([$box xMin] + [$box xMax]) / 2}]
     set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set sum_x 0
-    set sum_y 0
+    set points {}
     foreach pin $loads {
         set box [[db_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set cx [expr {$sum_x / [llength $loads]}]
-    set cy [expr {$sum_y / [llength $loads]}]
-    set index [llength $inserted]
+    lassign [centre $points] cx cy
     if {abs($cx - $dx) + abs($cy - $dy) > 30000} {
-        set x [expr {($dx + $cx) / 2 / 1000.0}]
-        set y [expr {($dy + $cy) / 2 / 1000.0}]
-        # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-            -buffer_name slew_buffer_$index -net_name slew_net_$index
-        incr repeaters
-    } elseif {[next_size $master] eq "" && ![string match BUF* $master]} {
+        # Loads spread over more than 40 um (half perimeter) are split in two
+        # along their longer side, each half with its own repeater: one
+        # repeater at the midpoint of a 10-load net spread over 88 um still
+        # saw 103 ps (run 10 trial).
+        set groups [list $points]
+        if {[llength $points] > 1 && [spread $points] > 40000} {
+            set xs {}
+            set ys {}
+            foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set sorted [lsort -integer -index $axis $points]
+            set half [expr {[llength $sorted] / 2}]
+            set groups [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+        }
+        foreach group $groups {
+            lassign [centre $group] gx gy
+            set x [expr {($dx + $gx) / 2 / 1000.0}]
+            set y [expr {($dy + $gy) / 2 / 1000.0}]
+            set pins {}
+            foreach point $group { lappend pins [lindex $point 0] }
+            set index [llength $inserted]
+            # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+                -buffer_name slew_buffer_$index -net_name slew_net_$index
+            lappend inserted slew_buffer_$index
+            incr repeaters
+        }
+        continue
+    }
+    set index [llength $inserted]
+    if {[next_size $master] eq "" && ![string match BUF* $master]} {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net \
             -buffer_name slew_buffer_$index -net_name slew_net_$index
     } else {
