@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L7 are causes that the routed runs 7 to 9 found and that the plan should have
+reading of the fixed plan. L1 to L9 are causes that the routed runs 7 to 12 found and that the plan should have
 caught. Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
@@ -195,3 +195,19 @@ SS_aged into the macros.
      - Those nets are routed a second time, alone, with M6 and M7 as their only layers. One stretch of 6.4 um
        remains where a guide's M7 column lies under a strap pair.
      - run 9 clock wire report
+   * - L8
+     - The plan sized the memory clock buffers and the clock port's first net for the 50 ps clock cap at TT
+       only. A memory clock pin loads 25 fF, and the port drove 100 um of wire to the two root buffers: all
+       nine memory clock pins (87 ps) and the root buffers' inputs (91.7 ps) exceeded the 80 ps cap at SS_aged.
+     - minor
+     - Memory clock buffers are BUFx12f, and a BUFx16f beside the clock port drives the wire to the root
+       buffers.
+     - runs 9 and 10 sign-off, electrical check
+   * - L9
+     - The plan repaired transitions on placement and global-route estimates only. Routed 2-pin nets run 1.5
+       to 2 times their half perimeter, and half of the pins that routing took over the cap read 72 ps or less
+       on the global-route parasitics, where 16,145 pins read over 60 ps.
+     - major
+     - A stage after the detailed route repairs transitions on the extracted wires (resizing, repeaters on
+       long nets, buffers behind gates at their largest size) and routes the design again in detail.
+     - run 12 sign-off, electrical check

@@ -313,6 +313,12 @@ repeaters of their own, split by position until a driver and its loads span 90 u
 330 um tree, they saw 250 ps transitions after routing. Leaf clusters hold at most 12 flops within 25 um, because
 the leaf nets are routed on M2 to M4, whose resistance the tree builder's M6 estimate does not see.
 
+A memory clock pin loads 25 fF, so each memory's clock buffer is a BUFx12f: behind a BUFx4 it saw 87 ps at
+SS_aged, over the 80 ps cap that the electrical check applies to every pin there. A BUFx16f in the row beside
+the clock port drives the 100 um of wire from the port to the two root buffers, which the port's driving cell
+alone took to 91.7 ps. Transitions that the routed wires take over the cap are repaired after the detailed route
+on the extracted wires, since the global-route estimates do not see them (Tag Enforcer Design Review, L9).
+
 The macros need their inputs held for 50 ps after the clock. Their clock pins are therefore clocked at least 40 ps
 ahead of the flops at FF. With a flop's clock-to-output of about 34 ps at FF and the 8 ps hold uncertainty, the
 hold slack is 40 + 34 - 50 - 8 = 16 ps, so no buffer chains are needed. The same offset grows to about twice at
