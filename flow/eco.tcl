@@ -18,7 +18,7 @@ if {[info exists env(ECO_APPLY)]} {
     read_db $flow_dir/slew.odb
     set block [ord::get_db_block]
     set_routing_layers -signal M2-[lindex $grade(signal_layers) end] -clock [join $grade(clock_layers) -]
-    read_guides $flow_dir/global_route.guide
+    read_guides $flow_dir/slew.guide
     set swaps [open $flow_dir/eco_swaps.txt]
     set applied 0
     foreach line [split [read $swaps] \n] {
@@ -49,8 +49,9 @@ set_routing_layers -signal M2-$signal_top -clock [join $grade(clock_layers) -]
 
 # A cell swap tells the global router of the cell's nets. Without the guides
 # of the routed design loaded, that callback crashed this release (signal 11
-# in addDirtyNet).
-read_guides $flow_dir/global_route.guide
+# in addDirtyNet). The transition repair stage writes the guides of every
+# net, its new ones too.
+read_guides $flow_dir/slew.guide
 
 proc extract {name} {
     global platform flow_dir

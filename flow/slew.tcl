@@ -8,18 +8,26 @@
 # Their nets are short detours with weak drivers: 2-pin nets with buffers of
 # drive 2 to 6, or small gates, routed 1.5 to 2 times their half perimeter.
 #
-# The stage runs in two sessions. The first extracts the routed database and
-# writes the parasitics. The second reads the routed database afresh, since
-# an extraction drops the router's patches from the database in memory, and
-# reads those parasitics. On them, each driver of a pin over the cap less
-# 10% takes the next drive strength of its own kind and flavour, in rounds,
-# each judged on the extracted wires. Only the resized cells are legalized
-# (every other cell is locked meanwhile), the wires of their nets are
-# destroyed, and those nets alone are routed again, globally and in detail.
-# The drivers with no larger size are listed and left.
+# The stage repairs in two passes, each judged on the extracted wires of the
+# routed database before it. An extraction drops the router's patches from
+# the database in memory, so every extraction runs in a session of its own,
+# and each pass reads the routed database afresh:
+#   pass 1  resizes drivers, adds repeaters and buffers, legalizes the
+#           changed cells alone, and routes every net again in detail (with
+#           only the changed nets' wires destroyed, the router stopped on a
+#           pin without an access point beside a moved cell, run 10 trial);
+#   pass 2  repairs what the new routes of pass 1 took over the cap (18 pins
+#           in the trial on run 9's database), and routes again in detail
+#           only the changed cells' nets and the nets of the cells beside
+#           them, so that the wires judged stay as they were. Should the
+#           router still stop on a pin without an access point, that cell's
+#           nets lose their wires too and the route is started again.
+# The stage writes slew.odb and the guides of its nets (slew.guide).
 
 source [file join [file dirname [info script]] common.tcl]
-load_built_stage route
+set mode  [expr {[info exists env(SLEW_MODE)] ? $env(SLEW_MODE) : "stage"}]
+set input [expr {[info exists env(SLEW_INPUT)] ? $env(SLEW_INPUT) : "route"}]
+load_built_stage $input
 set block [ord::get_db_block]
 set started [clock seconds]
 proc elapsed {step} {
@@ -30,10 +38,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 set signal_top [lindex $grade(signal_layers) end]
 set_routing_layers -signal M2-$signal_top -clock [join $grade(clock_layers) -]
 
-# The incremental global route of the second session starts from the
-# guides, which name the nets as the router left them.
-if {[info exists env(SLEW_APPLY)]} {
-    read_guides $flow_dir/global_route.guide
+# The incremental global route starts from the guides, which name the nets
+# as the router left them.
+if {$mode in {apply route}} {
+    read_guides $flow_dir/$env(SLEW_GUIDE)
 }
 
 # The scan enable tree names each buffer and its output net alike, and the
@@ -48,21 +56,141 @@ foreach net [$block getNets] {
     $net rename ${name}_net
 }
 
-set spef $flow_dir/slew_before.spef
-if {![info exists env(SLEW_APPLY)]} {
+proc extract_to {spef} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
-    elapsed "extraction"
-    set log $flow_dir/logs/slew_apply.log
-    if {[catch {exec env SLEW_APPLY=1 openroad -no_init -no_splash -exit [info script] > $log 2>@1}]} {
-        puts [exec tail -30 $log]
-        error "transition repair failed: see $log"
+    foreach corner {SS_aged FF} {
+        read_spef -corner $corner $spef
     }
-    puts [exec grep -E "^(before|transition round|clock buffers over|resized|legalized|nets with a resized|nets routed again|drivers with no larger size|buffers inserted)" $log]
+    puts [format "extracted: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
+        [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# One session of this script in another mode; its log is kept, and its
+# summary lines are shown here.
+proc session {name settings pattern} {
+    set log $::flow_dir/logs/slew_$name.log
+    if {[catch {exec env {*}$settings openroad -no_init -no_splash -exit [info script] > $log 2>@1}]} {
+        return 0
+    }
+    if {$pattern ne "" && ![catch {exec grep -E $pattern $log} lines]} { puts $lines }
+    return 1
+}
+set summary {^(extracted|pass [12] |legalized|nets with|nets routed|cells beside|resized|no change)}
+
+if {$mode eq "stage"} {
+    foreach name {slew_pass1.odb slew_pass1.guide slew_pass2_unrouted.odb slew.odb slew.guide} {
+        file delete -force $flow_dir/$name
+    }
+    extract_to $flow_dir/slew_pass1.spef
+    elapsed "extraction before pass 1"
+    if {![session pass1 {SLEW_MODE=apply SLEW_PASS=1 SLEW_INPUT=route SLEW_GUIDE=global_route.guide
+            SLEW_SPEF=slew_pass1.spef SLEW_OUTPUT=slew_pass1} $summary]} {
+        puts [exec tail -30 $flow_dir/logs/slew_pass1.log]
+        error "transition repair, pass 1, failed: see $flow_dir/logs/slew_pass1.log"
+    }
+    elapsed "pass 1"
+    if {![session extract2 {SLEW_MODE=extract SLEW_INPUT=slew_pass1 SLEW_SPEF=slew_pass2.spef} $summary]} {
+        error "extraction after pass 1 failed: see $flow_dir/logs/slew_extract2.log"
+    }
+    elapsed "extraction before pass 2"
+    if {![session pass2 {SLEW_MODE=apply SLEW_PASS=2 SLEW_INPUT=slew_pass1 SLEW_GUIDE=slew_pass1.guide
+            SLEW_SPEF=slew_pass2.spef SLEW_OUTPUT=slew_pass2_unrouted} $summary]} {
+        puts [exec tail -30 $flow_dir/logs/slew_pass2.log]
+        error "transition repair, pass 2, failed: see $flow_dir/logs/slew_pass2.log"
+    }
+    elapsed "pass 2"
+    if {[file exists $flow_dir/slew_pass2_unrouted.odb]} {
+        # The detailed route of pass 2, with the cells that it found without
+        # an access point added to those whose nets are routed again.
+        set unreached {}
+        for {set attempt 1} {1} {incr attempt} {
+            set list [open $flow_dir/slew_unreached.txt w]
+            puts $list [join $unreached \n]
+            close $list
+            if {[session route$attempt {SLEW_MODE=route SLEW_INPUT=slew_pass2_unrouted SLEW_GUIDE=slew.guide
+                    SLEW_OUTPUT=slew} {^nets routed again}]} break
+            set log $flow_dir/logs/slew_route$attempt.log
+            set found {}
+            # The message names the pin as instance/terminal, the instance as
+            # the database spells it; new buffers of pass 2 are not in this
+            # session's database, so the route session looks the names up.
+            foreach line [split [exec cat $log] \n] {
+                if {![string match *DRT-1231* $line]} continue
+                foreach token [split $line " "] {
+                    set token [string trim $token {.,;:()'"}]
+                    set slash [string last / $token]
+                    if {$slash <= 0} continue
+                    set name [string range $token 0 $slash-1]
+                    if {$name ni $unreached && $name ni $found} { lappend found $name }
+                }
+            }
+            if {![llength $found] || $attempt == 3} {
+                puts [exec tail -30 $log]
+                error "detailed route of pass 2 failed: see $log"
+            }
+            puts "route attempt $attempt: no access point on [join $found {, }]; their nets are routed again"
+            lappend unreached {*}$found
+        }
+        elapsed "detailed route of pass 2"
+    }
+    if {![session extract3 {SLEW_MODE=extract SLEW_INPUT=slew SLEW_SPEF=slew_after.spef} $summary]} {
+        error "extraction after pass 2 failed: see $flow_dir/logs/slew_extract3.log"
+    }
+    elapsed "extraction after pass 2"
     exit
 }
 
+if {$mode eq "extract"} {
+    extract_to $flow_dir/$env(SLEW_SPEF)
+    exit
+}
+
+if {$mode eq "route"} {
+    set unreached [split [string trim [exec cat $flow_dir/slew_unreached.txt]] \n]
+    set destroyed 0
+    set found 0
+    foreach name $unreached {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} {
+            puts "no instance $name in the database"
+            continue
+        }
+        incr found
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+    }
+    if {[llength $unreached] && !$found} { error "none of the cells without an access point is in the database" }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+    }
+    puts "nets routed again: $unrouted, $destroyed of them for cells without an access point"
+    detailed_route \
+        -output_drc           $reports/slew_drc.rpt \
+        -droute_end_iter      64 \
+        -verbose              1
+    elapsed "detailed route"
+    write_db $flow_dir/$env(SLEW_OUTPUT).odb
+    elapsed "save"
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Mode apply: one pass of repair on the extracted wires
+# ---------------------------------------------------------------------------
+set pass $env(SLEW_PASS)
+set spef $flow_dir/$env(SLEW_SPEF)
 # ---------------------------------------------------------------------------
 # Resizing on the extracted wires
 # ---------------------------------------------------------------------------
@@ -72,13 +200,15 @@ proc restore_parasitics {} {
     }
 }
 restore_parasitics
-puts [format "before: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
+puts [format "pass $pass before: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
     [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Every net is routed again in detail at the end, and in the trial on run 9's
-# database nets judged under 72 ps came out at up to 85 ps on their new
-# routes, so the margin is 15%.
-set limit [expr {0.85 * $grade(data_slew_ps)}]
+# In the first pass every net is routed again in detail at the end, and in
+# the trial on run 9's database nets judged under 72 ps came out at up to
+# 85 ps on their new routes, so the margin is 15%. In the second pass only
+# the changed cells' nets and their neighbours' are routed again, and the
+# other wires are the ones judged, so the margin is 10%.
+set limit [expr {($pass == 1 ? 0.85 : 0.9) * $grade(data_slew_ps)}]
 set masters_before [dict create]
 set status_before [dict create]
 foreach inst [$block getInsts] {
@@ -89,12 +219,12 @@ foreach inst [$block getInsts] {
 set stuck_drivers [dict create]
 for {set round 0} {$round < 4} {incr round} {
     set_max_transition $limit [current_design]
-    sta::redirect_file_begin $reports/slew_round$round.txt
+    sta::redirect_file_begin $reports/slew${pass}_round$round.txt
     report_check_types -max_slew -violators
     sta::redirect_file_end
     set_max_transition $grade(data_slew_ps) [current_design]
     set drivers [dict create]
-    set file [open $reports/slew_round$round.txt]
+    set file [open $reports/slew${pass}_round$round.txt]
     while {[gets $file line] >= 0} {
         if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
         # Clock pins are judged apart, below.
@@ -122,7 +252,7 @@ for {set round 0} {$round < 4} {incr round} {
         incr resized
     }
     restore_parasitics
-    puts "transition round $round: [dict size $drivers] drivers over $limit ps, $resized resized,\
+    puts "pass $pass transition round $round: [dict size $drivers] drivers over $limit ps, $resized resized,\
         [sta::max_slew_violation_count] pins over the cap"
     if {!$resized} break
 }
@@ -130,11 +260,11 @@ for {set round 0} {$round < 4} {incr round} {
 # 120 um feeding nine clock buffers, 84.5 ps) takes the next size once. Clock
 # buffers are left alone under the margin, since each resize moves the
 # arrival of the registers below it.
-sta::redirect_file_begin $reports/slew_clock.txt
+sta::redirect_file_begin $reports/slew${pass}_clock.txt
 report_check_types -max_slew -violators
 sta::redirect_file_end
 set clock_drivers [dict create]
-set file [open $reports/slew_clock.txt]
+set file [open $reports/slew${pass}_clock.txt]
 while {[gets $file line] >= 0} {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -160,7 +290,7 @@ dict for {name master} $clock_drivers {
     incr clock_resized
 }
 restore_parasitics
-puts "clock buffers over the cap: [dict size $clock_drivers], $clock_resized resized,\
+puts "pass $pass clock buffers over the cap: [dict size $clock_drivers], $clock_resized resized,\
     [sta::max_slew_violation_count] pins over the cap"
 
 proc db_inst {name} {
@@ -174,7 +304,7 @@ set stuck {}
 dict for {name master} $stuck_drivers {
     if {[[db_inst $name] getMaster] eq [[ord::get_db] findMaster $master]} { lappend stuck [list $name $master] }
 }
-puts "drivers with no larger size: [llength $stuck] [join $stuck {, }]"
+puts "pass $pass drivers with no larger size: [llength $stuck] [join $stuck {, }]"
 
 # What the resizing leaves has one of two causes. A net whose loads lie far
 # from the driver (over 30 um) is limited by its wire, and a larger driver
@@ -185,12 +315,12 @@ puts "drivers with no larger size: [llength $stuck] [join $stuck {, }]"
 # output that takes over the net. A buffer at its largest size on a short
 # net is left.
 set_max_transition $limit [current_design]
-sta::redirect_file_begin $reports/slew_left.txt
+sta::redirect_file_begin $reports/slew${pass}_left.txt
 report_check_types -max_slew -violators
 sta::redirect_file_end
 set_max_transition $grade(data_slew_ps) [current_design]
 set left [dict create]
-set file [open $reports/slew_left.txt]
+set file [open $reports/slew${pass}_left.txt]
 while {[gets $file line] >= 0} {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
     if {$cap != $limit} continue
@@ -262,8 +392,8 @@ dict for {net_name loads} $left {
             set index [llength $inserted]
             # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
             insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-                -buffer_name slew_buffer_$index -net_name slew_net_$index
-            lappend inserted slew_buffer_$index
+                -buffer_name slew${pass}_buffer_$index -net_name slew${pass}_net_$index
+            lappend inserted slew${pass}_buffer_$index
             incr repeaters
         }
         continue
@@ -271,17 +401,17 @@ dict for {net_name loads} $left {
     set index [llength $inserted]
     if {[next_size $master] eq "" && ![string match BUF* $master]} {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net \
-            -buffer_name slew_buffer_$index -net_name slew_net_$index
+            -buffer_name slew${pass}_buffer_$index -net_name slew${pass}_net_$index
     } else {
         continue
     }
-    lappend inserted slew_buffer_$index
+    lappend inserted slew${pass}_buffer_$index
 }
-puts "buffers inserted: [llength $inserted], $repeaters of them repeaters at a long net's midpoint"
+puts "pass $pass buffers inserted: [llength $inserted], $repeaters of them repeaters at a long net's midpoint"
 elapsed "resizing"
 
 # ---------------------------------------------------------------------------
-# Legalization of the resized cells and routing of their nets
+# Legalization of the changed cells and routing of their nets
 # ---------------------------------------------------------------------------
 set resized_cells {}
 foreach inst [$block getInsts] {
@@ -289,7 +419,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $masters_before $name]} {
         # The inserter appends a number to the name that it is given, and puts
         # the buffer in the hierarchy of its loads.
-        if {![string match *slew_buffer_* $name]} { error "instance $name appeared during the repair" }
+        if {![string match *slew${pass}_buffer_* $name]} { error "instance $name appeared during the repair" }
         lappend resized_cells $inst
         dict set status_before $name PLACED
     } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
@@ -298,75 +428,128 @@ foreach inst [$block getInsts] {
 }
 puts "resized: [llength $resized_cells] cells, [llength $inserted] of them new buffers"
 
-if {[llength $resized_cells]} {
-    remove_fillers
-    global_route -start_incremental
-    set locations [dict create]
-    foreach inst [$block getInsts] {
-        dict set locations [$inst getName] [$inst getLocation]
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_cells $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-        }
+if {![llength $resized_cells]} {
+    # Nothing to repair: the routed database passes through unchanged.
+    puts "no change in pass $pass"
+    set output [expr {$pass == 1 ? "slew_pass1" : "slew"}]
+    file copy -force $flow_dir/$env(SLEW_GUIDE) $flow_dir/$output.guide
+    write_db $flow_dir/$output.odb
+    exit
+}
+
+remove_fillers
+global_route -start_incremental
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_cells $inst] < 0} {
+        $inst setPlacementStatus LOCKED
     }
-    detailed_placement -max_displacement {27 54}
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne [dict get $status_before $name]} {
-            $inst setPlacementStatus [dict get $status_before $name]
-        }
-        if {[$inst getLocation] ne [dict get $locations $name]} {
-            if {[lsearch -exact $resized_cells $inst] < 0} { error "locked instance $name moved" }
-            incr moved
-        }
+}
+detailed_placement -max_displacement {27 54}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne [dict get $status_before $name]} {
+        $inst setPlacementStatus [dict get $status_before $name]
     }
-    puts "legalized: $moved of [llength $resized_cells] resized cells moved"
-    set touched [dict create]
+    if {[$inst getLocation] ne [dict get $locations $name]} {
+        if {[lsearch -exact $resized_cells $inst] < 0} { error "locked instance $name moved" }
+        incr moved
+    }
+}
+puts "legalized: $moved of [llength $resized_cells] changed cells moved"
+set touched [dict create]
+foreach inst $resized_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+puts "nets with a changed cell: [dict size $touched]"
+global_route -end_incremental
+write_guides $flow_dir/[expr {$pass == 1 ? "slew_pass1" : "slew"}].guide
+elapsed "incremental global route"
+
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    odb::dbWire_destroy $wire
+    return 1
+}
+set destroyed 0
+if {$pass == 1} {
+    # Every net is routed again in detail, on its guides: those of the nets
+    # kept are the global route stage's.
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        incr destroyed [destroy_wire $net]
+    }
+} else {
+    # The changed cells' nets, and those of every cell within 1 um sideways
+    # and one row up or down of a changed cell (its new place and its old),
+    # whose pin access the change can alter.
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] $inst
+    }
+    set row_height 270
+    set near [dict create]
     foreach inst $resized_cells {
+        set box [$inst getBBox]
+        set old [dict get $locations [$inst getName]]
+        foreach {x0 y0 x1 y1} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [lindex $old 0] [lindex $old 1] [expr {[lindex $old 0] + [$box getDX]}] [expr {[lindex $old 1] + [$box getDY]}]] {
+            for {set y [expr {$y0 - $row_height}]} {$y <= $y0 + $row_height} {incr y $row_height} {
+                if {![dict exists $rows $y]} continue
+                foreach other [dict get $rows $y] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 - 1000 || [$other_box xMin] > $x1 + 1000} continue
+                    dict set near [$other getName] $other
+                }
+            }
+        }
+    }
+    foreach inst [dict values $near] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
             dict set touched [$net getName] $net
         }
     }
-    puts "nets with a resized or new cell: [dict size $touched]"
-    global_route -end_incremental
-    elapsed "incremental global route"
-    # With only those nets' wires destroyed, the detailed router stopped
-    # with DRT-1231 (no access point) on a register input beside a moved cell
-    # whose net had kept its wire (run 10 trial on run 9's database). Every
-    # net is therefore routed again in detail, on its guides: those of the
-    # nets kept are the global route stage's.
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "nets routed again: $destroyed"
-
-    set fillers {}
-    foreach flavour {R L SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fillers ${cell}_ASAP7_75t_$flavour
-        }
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement
-    detailed_route \
-        -output_drc           $reports/slew_drc.rpt \
-        -droute_end_iter      64 \
-        -verbose              1
-    elapsed "detailed route"
+    dict for {name net} $touched { incr destroyed [destroy_wire $net] }
+    puts "cells beside a changed cell: [dict size $near]"
 }
+puts "nets routed again: $destroyed"
+
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+if {$pass == 2} {
+    # The detailed route runs in a session of its own, which can start again.
+    write_db $flow_dir/$env(SLEW_OUTPUT).odb
+    elapsed "save"
+    exit
+}
+detailed_route \
+    -output_drc           $reports/slew_drc.rpt \
+    -droute_end_iter      64 \
+    -verbose              1
+elapsed "detailed route"
 
 # ---------------------------------------------------------------------------
 # Save
 # ---------------------------------------------------------------------------
 # The routed database is written before any extraction in this session.
-write_db $flow_dir/slew.odb
+write_db $flow_dir/$env(SLEW_OUTPUT).odb
 elapsed "save"
