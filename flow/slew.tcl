@@ -77,6 +77,19 @@ proc session {name settings pattern} {
     if {$pattern ne "" && ![catch {exec grep -E $pattern $log} lines]} { puts $lines }
     return 1
 }
+# Every net with two or more pins must have a wire after a detailed route.
+proc check_routed {} {
+    set open {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+    }
+    if {[llength $open]} {
+        error "[llength $open] nets left without a wire: [lrange $open 0 4]"
+    }
+    puts "every net with two or more pins has a wire"
+}
 set summary {^(extracted|pass [12] |legalized|nets with|nets routed|cells beside|resized|no change)}
 
 if {$mode eq "stage"} {
@@ -181,8 +194,13 @@ if {$mode eq "route"} {
         -droute_end_iter      64 \
         -verbose              1
     elapsed "detailed route"
+    check_routed
     write_db $flow_dir/$env(SLEW_OUTPUT).odb
     elapsed "save"
+    exit
+}
+if {$mode eq "check"} {
+    check_routed
     exit
 }
 
@@ -200,6 +218,12 @@ proc restore_parasitics {} {
     }
 }
 restore_parasitics
+# The incremental global route opens before the first edit, so that every
+# net that an edit creates or changes is routed again. Opened after the edits
+# (run 13), it missed ten nets from a gate to the buffer inserted beside it,
+# which legalization did not move: they had no guide, the detailed router
+# left them open, and the sign-off's parasitics and lvs checks failed on them.
+global_route -start_incremental
 puts [format "pass $pass before: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
     [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -438,7 +462,6 @@ if {![llength $resized_cells]} {
 }
 
 remove_fillers
-global_route -start_incremental
 set locations [dict create]
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
@@ -546,6 +569,7 @@ detailed_route \
     -droute_end_iter      64 \
     -verbose              1
 elapsed "detailed route"
+check_routed
 
 # ---------------------------------------------------------------------------
 # Save
