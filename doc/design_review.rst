@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L9 are causes that the routed runs 7 to 12 found and that the plan should have
+reading of the fixed plan. L1 to L9 are causes that the routed runs 7 to 13 found and that the plan should have
 caught. Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
@@ -208,6 +208,8 @@ SS_aged into the macros.
        to 2 times their half perimeter, and half of the pins that routing took over the cap read 72 ps or less
        on the global-route parasitics, where 16,145 pins read over 60 ps.
      - major
-     - A stage after the detailed route repairs transitions on the extracted wires (resizing, repeaters on
-       long nets, buffers behind gates at their largest size) and routes the design again in detail.
-     - run 12 sign-off, electrical check
+     - A stage after the detailed route repairs transitions on the extracted wires in two passes (resizing,
+       repeaters on long nets, buffers behind gates at their largest size): the first routes the design again
+       in detail, the second only the changed cells' nets and their neighbours'. Run 13: 5 pins left over the
+       cap at SS_aged, from 276.
+     - runs 10 and 13 sign-off, electrical check

@@ -148,3 +148,37 @@ without macros (11,900 um2).
      - 68,698
      - 9,256
      - route_run9
+   * - 10
+     - 2079964 (flow d8d687b), 32 columns
+     - run 9's flow, one make signoff from a clean checkout, whole recorded sign-off run
+     - +7.4 at sign-off (every figure equal to run 9's)
+     - 0.0 at sign-off
+     - +5.7 FF at sign-off
+     - 0
+     - 0
+     - 68,698
+     - 9,256
+     - route_run13
+   * - 12
+     - 2079964 (flow 99ba077), 32 columns
+     - clean checkout; slew stage in one pass; stopped in the timing repair stage (GRT-0234), no sign-off
+     - -28.7 at global route after repair; -40.6 extracted after routing
+     - not reached
+     - +9.1 at global route; +3.3 FF extracted
+     - 0
+     - 0 (route and slew stages)
+     - not reached
+     - not reached
+     - route_run13
+   * - 13
+     - 2079964 (flow 9e71d95), 32 columns
+     - clean checkout; slew stage in two passes; whole recorded sign-off run (SIGNOFF FAIL: 10 open nets)
+     - -28.7 at global route after repair; -33.8 extracted after the slew stage; +5.2 after swaps; +5.8 at
+       sign-off
+     - 0.0 at sign-off
+     - +5.7 FF at sign-off
+     - 0
+     - 0 (router); 10 nets unrouted
+     - 68,662
+     - 9,295
+     - route_run13
