@@ -130,7 +130,7 @@ repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 20 min 1 s from a clean clone of commit ca8e4c7 (16 steps passed) |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 42 min 34 s from a clean clone of commit 2e60940 with an empty HOME, alongside a flow run (16 steps passed; 20 min 1 s alone from commit ca8e4c7) |
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
 | `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in two passes (resizing, repeaters, the changed cells legalized; pass 1 routes the design again in detail, pass 2 only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
