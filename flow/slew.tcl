@@ -334,7 +334,7 @@ puts "pass $pass drivers with no larger size: [llength $stuck] [join $stuck {, }
 # from the driver (over 30 um) is limited by its wire, and a larger driver
 # does not help: a repeater at the midpoint between the driver and those
 # loads' centre takes them over (run 9: nets of 100 to 160 um with 9 to 19
-# loads, up to 228 ps). A gate or register at its largest size (2-input
+# loads, up to 228 ps), or 20 um from a driver that is not a buffer. A gate or register at its largest size (2-input
 # and-or gates end at x2) that drives a shorter net gets a buffer beside its
 # output that takes over the net. A buffer at its largest size on a short
 # net is left.
@@ -409,8 +409,19 @@ dict for {net_name loads} $left {
         }
         foreach group $groups {
             lassign [centre $group] gx gy
-            set x [expr {($dx + $gx) / 2 / 1000.0}]
-            set y [expr {($dy + $gy) / 2 / 1000.0}]
+            # The repeater stands at the midpoint, but no farther than 20 um
+            # from a driver that is not a buffer: a gate at its largest size
+            # (x2) cannot drive half of a long net and the repeater's input.
+            # In run 13 three such gates (AO221x2, OA22x2) drove 35 to 41 um
+            # (8 to 11 fF) and the repeater's 2 fF at 79 to 89 ps; their
+            # slope, about 5 ps a fF over some 25 ps, puts 20 um near 60 ps.
+            set fraction 0.5
+            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+            if {![string match BUF* $master] && $distance * $fraction > 20000} {
+                set fraction [expr {20000.0 / $distance}]
+            }
+            set x [expr {($dx + $fraction * ($gx - $dx)) / 1000.0}]
+            set y [expr {($dy + $fraction * ($gy - $dy)) / 1000.0}]
             set pins {}
             foreach point $group { lappend pins [lindex $point 0] }
             set index [llength $inserted]
