@@ -371,6 +371,50 @@ proc spread {points} {
     foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
     expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
+# Rows stop 3.24 um east and west of every macro and 2.16 um north and south
+# of it (Tag Enforcer Design Plan, section 7). A repeater asked for there is
+# moved by legalization to the nearest free row, which for a net across a
+# row of macros is the far side. In run 13 the three gates left over the cap
+# (AO221x2, OA22x2) stand in the channels beside the binding, policy and
+# template memories, and their repeaters landed 35 to 42 um away, past the
+# memories; with the 20 um rule on run 13's routed database, one of them
+# landed at the same place. A repeater that would stand in a keep-out is
+# moved back along its line towards the driver, one site at a time, until it
+# stands clear of every keep-out.
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeater_width  [$repeater_master getWidth]
+set repeater_height [$repeater_master getHeight]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - 3240}] [expr {[$box yMin] - 2160}] \
+        [expr {[$box xMax] + 3240}] [expr {[$box yMax] + 2160}]]
+}
+proc in_keepout {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 && $x + $::repeater_width > $x0 && $y < $y1 && $y + $::repeater_height > $y0} { return 1 }
+    }
+    return 0
+}
+proc clear_of_macros {dx dy x y} {
+    set steps [expr {max(1, int(max(abs($x - $dx), abs($y - $dy)) / 54))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set px [expr {round($x + ($dx - $x) * double($step) / $steps)}]
+        set py [expr {round($y + ($dy - $y) * double($step) / $steps)}]
+        if {![in_keepout $px $py]} {
+            if {$step} {
+                puts [format "repeater moved from (%.2f, %.2f) to (%.2f, %.2f) um, clear of the memories" \
+                    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
+            }
+            return [list $px $py]
+        }
+    }
+    puts [format "repeater at its driver (%.2f, %.2f) um, clear of the memories" \
+        [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
+    return [list $dx $dy]
+}
 set inserted {}
 set repeaters 0
 dict for {net_name loads} $left {
@@ -420,8 +464,10 @@ dict for {net_name loads} $left {
             if {![string match BUF* $master] && $distance * $fraction > 20000} {
                 set fraction [expr {20000.0 / $distance}]
             }
-            set x [expr {($dx + $fraction * ($gx - $dx)) / 1000.0}]
-            set y [expr {($dy + $fraction * ($gy - $dy)) / 1000.0}]
+            lassign [clear_of_macros $dx $dy [expr {$dx + $fraction * ($gx - $dx)}] \
+                [expr {$dy + $fraction * ($gy - $dy)}]] x y
+            set x [expr {$x / 1000.0}]
+            set y [expr {$y / 1000.0}]
             set pins {}
             foreach point $group { lappend pins [lindex $point 0] }
             set index [llength $inserted]
