@@ -8,7 +8,7 @@
 # Their nets are short detours with weak drivers: 2-pin nets with buffers of
 # drive 2 to 6, or small gates, routed 1.5 to 2 times their half perimeter.
 #
-# The stage repairs in two passes, each judged on the extracted wires of the
+# The stage repairs in up to three passes, each judged on the extracted wires of the
 # routed database before it. An extraction drops the router's patches from
 # the database in memory, so every extraction runs in a session of its own,
 # and each pass reads the routed database afresh:
@@ -21,7 +21,9 @@
 #           only the changed cells' nets and the nets of the cells beside
 #           them, so that the wires judged stay as they were. Should the
 #           router still stop on a pin without an access point, that cell's
-#           nets lose their wires too and the route is started again.
+#           nets lose their wires too and the route is started again;
+#   pass 3  as pass 2, on the wires that pass 2 routed, if any pin is still
+#           over the cap there.
 # The stage writes slew.odb and the guides of its nets (slew.guide).
 
 source [file join [file dirname [info script]] common.tcl]
@@ -90,12 +92,54 @@ proc check_routed {} {
     }
     puts "every net with two or more pins has a wire"
 }
-set summary {^(extracted|pass [12] |legalized|nets with|nets routed|cells beside|resized|no change)}
+set summary {^(extracted|pass [0-9] |legalized|nets with|nets routed|cells beside|resized|no change)}
+
+# The figure printed by an extraction session.
+proc extracted_count {name} {
+    if {[catch {exec grep -E {^extracted: [0-9]+ pins} $::flow_dir/logs/slew_$name.log} line]} {
+        error "no count of pins over the cap in $::flow_dir/logs/slew_$name.log"
+    }
+    return [lindex $line 1]
+}
+# The detailed route of a later pass, with the cells that it found without an
+# access point added to those whose nets are routed again.
+proc route_pass {pass} {
+    set unreached {}
+    for {set attempt 1} {1} {incr attempt} {
+        set list [open $::flow_dir/slew_unreached.txt w]
+        puts $list [join $unreached \n]
+        close $list
+        if {[session pass${pass}_route$attempt [list SLEW_MODE=route SLEW_INPUT=slew_pass${pass}_unrouted \
+                SLEW_GUIDE=slew_pass$pass.guide SLEW_OUTPUT=slew_pass$pass] {^nets routed again}]} return
+        set log $::flow_dir/logs/slew_pass${pass}_route$attempt.log
+        set found {}
+        # The message names the pin as instance/terminal, the instance as
+        # the database spells it; new buffers of the pass are not in this
+        # session's database, so the route session looks the names up.
+        foreach line [split [exec cat $log] \n] {
+            if {![string match *DRT-1231* $line]} continue
+            foreach token [split $line " "] {
+                set token [string trim $token {.,;:()'"}]
+                set slash [string last / $token]
+                if {$slash <= 0} continue
+                set name [string range $token 0 $slash-1]
+                if {$name ni $unreached && $name ni $found} { lappend found $name }
+            }
+        }
+        if {![llength $found] || $attempt == 3} {
+            puts [exec tail -30 $log]
+            error "detailed route of pass $pass failed: see $log"
+        }
+        puts "route attempt $attempt: no access point on [join $found {, }]; their nets are routed again"
+        lappend unreached {*}$found
+    }
+}
 
 if {$mode eq "stage"} {
-    foreach name {slew_pass1.odb slew_pass1.guide slew_pass2_unrouted.odb slew.odb slew.guide} {
-        file delete -force $flow_dir/$name
+    foreach name [glob -nocomplain -directory $flow_dir slew_pass*.odb slew_pass*.guide slew_pass*.spef] {
+        file delete -force $name
     }
+    foreach name {slew.odb slew.guide slew_after.spef} { file delete -force $flow_dir/$name }
     extract_to $flow_dir/slew_pass1.spef
     elapsed "extraction before pass 1"
     if {![session pass1 {SLEW_MODE=apply SLEW_PASS=1 SLEW_INPUT=route SLEW_GUIDE=global_route.guide
@@ -107,51 +151,36 @@ if {$mode eq "stage"} {
     if {![session extract2 {SLEW_MODE=extract SLEW_INPUT=slew_pass1 SLEW_SPEF=slew_pass2.spef} $summary]} {
         error "extraction after pass 1 failed: see $flow_dir/logs/slew_extract2.log"
     }
-    elapsed "extraction before pass 2"
-    if {![session pass2 {SLEW_MODE=apply SLEW_PASS=2 SLEW_INPUT=slew_pass1 SLEW_GUIDE=slew_pass1.guide
-            SLEW_SPEF=slew_pass2.spef SLEW_OUTPUT=slew_pass2_unrouted} $summary]} {
-        puts [exec tail -30 $flow_dir/logs/slew_pass2.log]
-        error "transition repair, pass 2, failed: see $flow_dir/logs/slew_pass2.log"
-    }
-    elapsed "pass 2"
-    if {[file exists $flow_dir/slew_pass2_unrouted.odb]} {
-        # The detailed route of pass 2, with the cells that it found without
-        # an access point added to those whose nets are routed again.
-        set unreached {}
-        for {set attempt 1} {1} {incr attempt} {
-            set list [open $flow_dir/slew_unreached.txt w]
-            puts $list [join $unreached \n]
-            close $list
-            if {[session route$attempt {SLEW_MODE=route SLEW_INPUT=slew_pass2_unrouted SLEW_GUIDE=slew.guide
-                    SLEW_OUTPUT=slew} {^nets routed again}]} break
-            set log $flow_dir/logs/slew_route$attempt.log
-            set found {}
-            # The message names the pin as instance/terminal, the instance as
-            # the database spells it; new buffers of pass 2 are not in this
-            # session's database, so the route session looks the names up.
-            foreach line [split [exec cat $log] \n] {
-                if {![string match *DRT-1231* $line]} continue
-                foreach token [split $line " "] {
-                    set token [string trim $token {.,;:()'"}]
-                    set slash [string last / $token]
-                    if {$slash <= 0} continue
-                    set name [string range $token 0 $slash-1]
-                    if {$name ni $unreached && $name ni $found} { lappend found $name }
-                }
-            }
-            if {![llength $found] || $attempt == 3} {
-                puts [exec tail -30 $log]
-                error "detailed route of pass 2 failed: see $log"
-            }
-            puts "route attempt $attempt: no access point on [join $found {, }]; their nets are routed again"
-            lappend unreached {*}$found
+    elapsed "extraction after pass 1"
+    # Later passes repair on the wires that the pass before routed, until
+    # none is over the cap, a pass changes nothing, or after pass 3. Pass 2
+    # alone left 2 pins in a trial on run 13's routed database, on a net of a
+    # cell beside a changed one, whose route came out longer.
+    set current slew_pass1
+    set count [extracted_count extract2]
+    for {set pass 2} {$pass <= 3 && $count > 0} {incr pass} {
+        if {![session pass$pass [list SLEW_MODE=apply SLEW_PASS=$pass SLEW_INPUT=$current \
+                SLEW_GUIDE=$current.guide SLEW_SPEF=slew_pass$pass.spef \
+                SLEW_OUTPUT=slew_pass${pass}_unrouted] $summary]} {
+            puts [exec tail -30 $flow_dir/logs/slew_pass$pass.log]
+            error "transition repair, pass $pass, failed: see $flow_dir/logs/slew_pass$pass.log"
         }
-        elapsed "detailed route of pass 2"
+        elapsed "pass $pass"
+        if {![file exists $flow_dir/slew_pass${pass}_unrouted.odb]} break
+        route_pass $pass
+        elapsed "detailed route of pass $pass"
+        set next [expr {$pass + 1}]
+        if {![session extract$next [list SLEW_MODE=extract SLEW_INPUT=slew_pass$pass \
+                SLEW_SPEF=slew_pass$next.spef] $summary]} {
+            error "extraction after pass $pass failed: see $flow_dir/logs/slew_extract$next.log"
+        }
+        elapsed "extraction after pass $pass"
+        set current slew_pass$pass
+        set count [extracted_count extract$next]
     }
-    if {![session extract3 {SLEW_MODE=extract SLEW_INPUT=slew SLEW_SPEF=slew_after.spef} $summary]} {
-        error "extraction after pass 2 failed: see $flow_dir/logs/slew_extract3.log"
-    }
-    elapsed "extraction after pass 2"
+    file copy -force $flow_dir/$current.odb $flow_dir/slew.odb
+    file copy -force $flow_dir/$current.guide $flow_dir/slew.guide
+    puts "slew.odb is $current.odb: $count pins over the transition cap on its extracted wires"
     exit
 }
 
@@ -229,7 +258,7 @@ puts [format "pass $pass before: %d pins over the transition cap, setup %.1f ps,
 
 # In the first pass every net is routed again in detail at the end, and in
 # the trial on run 9's database nets judged under 72 ps came out at up to
-# 85 ps on their new routes, so the margin is 15%. In the second pass only
+# 85 ps on their new routes, so the margin is 15%. In later passes only
 # the changed cells' nets and their neighbours' are routed again, and the
 # other wires are the ones judged, so the margin is 10%.
 set limit [expr {($pass == 1 ? 0.85 : 0.9) * $grade(data_slew_ps)}]
@@ -511,10 +540,13 @@ puts "resized: [llength $resized_cells] cells, [llength $inserted] of them new b
 
 if {![llength $resized_cells]} {
     # Nothing to repair: the routed database passes through unchanged.
+    # Nothing to repair: pass 1 passes the routed database through; a later
+    # pass writes nothing, and the stage keeps the database before it.
     puts "no change in pass $pass"
-    set output [expr {$pass == 1 ? "slew_pass1" : "slew"}]
-    file copy -force $flow_dir/$env(SLEW_GUIDE) $flow_dir/$output.guide
-    write_db $flow_dir/$output.odb
+    if {$pass == 1} {
+        file copy -force $flow_dir/$env(SLEW_GUIDE) $flow_dir/slew_pass1.guide
+        write_db $flow_dir/slew_pass1.odb
+    }
     exit
 }
 
@@ -549,7 +581,7 @@ foreach inst $resized_cells {
 }
 puts "nets with a changed cell: [dict size $touched]"
 global_route -end_incremental
-write_guides $flow_dir/[expr {$pass == 1 ? "slew_pass1" : "slew"}].guide
+write_guides $flow_dir/slew_pass$pass.guide
 elapsed "incremental global route"
 
 proc destroy_wire {net} {
@@ -615,7 +647,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-if {$pass == 2} {
+if {$pass > 1} {
     # The detailed route runs in a session of its own, which can start again.
     write_db $flow_dir/$env(SLEW_OUTPUT).odb
     elapsed "save"
