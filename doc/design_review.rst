@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L9 are causes that the routed runs 7 to 13 found and that the plan should have
+reading of the fixed plan. L1 to L10 are causes that the routed runs 7 to 14 found and that the plan should have
 caught. Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
@@ -208,8 +208,18 @@ SS_aged into the macros.
        to 2 times their half perimeter, and half of the pins that routing took over the cap read 72 ps or less
        on the global-route parasitics, where 16,145 pins read over 60 ps.
      - major
-     - A stage after the detailed route repairs transitions on the extracted wires in two passes (resizing,
-       repeaters on long nets, buffers behind gates at their largest size): the first routes the design again
-       in detail, the second only the changed cells' nets and their neighbours'. Run 13: 5 pins left over the
-       cap at SS_aged, from 276.
-     - runs 10 and 13 sign-off, electrical check
+     - A stage after the detailed route repairs transitions on the extracted wires in up to three passes
+       (resizing, repeaters on long nets, buffers behind gates at their largest size): the first routes the
+       design again in detail, the later ones only the changed cells' nets and their neighbours'. Run 13
+       (two passes): 5 pins left over the cap at SS_aged, from 276; run 14: 2.
+     - runs 10, 13 and 14 sign-off, electrical check
+   * - L10
+     - The plan's rows stop around every memory, so a net that crosses a row of memories can have a repeater
+       only in the 2 um channels between them or beyond them. The repair asked for repeaters at the midpoint,
+       over the memories, and legalization moved them to the far side: x2 gates in the channels then drove
+       35 to 42 um and the repeater's input at up to 89 ps.
+     - minor
+     - A repeater that would stand in a memory's keep-out is moved back along its line towards the driver
+       until clear, and stands no farther than 20 um from a driver that is not a buffer. In a trial on run
+       13's routed database, with the third pass: no pin over the cap on the extracted wires.
+     - run 13 and 14 records; not yet in a full run

@@ -317,8 +317,9 @@ A memory clock pin loads 25 fF, so each memory's clock buffer is a BUFx12f: behi
 SS_aged, over the 80 ps cap that the electrical check applies to every pin there. A BUFx16f in the row beside
 the clock port drives the 100 um of wire from the port to the two root buffers, which the port's driving cell
 alone took to 91.7 ps. Transitions that the routed wires take over the cap are repaired after the detailed route
-on the extracted wires, in two passes, since the global-route estimates do not see them (Tag Enforcer Design
-Review, L9).
+on the extracted wires, in up to three passes, since the global-route estimates do not see them (Tag Enforcer
+Design Review, L9). A repeater on a net that crosses a row of memories stands in a channel on the driver's side,
+since the memories' keep-outs have no rows (Tag Enforcer Design Review, L10).
 
 The macros need their inputs held for 50 ps after the clock. Their clock pins are therefore clocked at least 40 ps
 ahead of the flops at FF. With a flop's clock-to-output of about 34 ps at FF and the 8 ps hold uncertainty, the

@@ -182,3 +182,39 @@ without macros (11,900 um2).
      - 68,662
      - 9,295
      - route_run13
+   * - trial14
+     - 2079964 (flow ad39caf), 32 columns
+     - run 13's build folder from its detailed route on; 20 um repeater rule; whole recorded sign-off run
+       (SIGNOFF FAIL: stale pending rows; 2 pins over the transition cap)
+     - -26.7 extracted after the slew stage; +5.5 at sign-off
+     - 0.0 at sign-off
+     - +5.1 FF at sign-off
+     - 0
+     - 0
+     - 68,660
+     - 9,294
+     - route_run14
+   * - trial15
+     - 2079964 (flow a16701c), 32 columns
+     - as trial14, with repeaters kept out of the memories' keep-outs; whole recorded sign-off run (2 pins over
+       the transition cap)
+     - -8.4 extracted after the slew stage; +5.1 after swaps; +0.9 at sign-off
+     - 0.0 at sign-off
+     - +5.0 FF at sign-off
+     - 0
+     - 0
+     - 68,657
+     - 9,294
+     - route_run14
+   * - 14
+     - 2079964 (flow ad39caf), 32 columns
+     - clean checkout; whole recorded sign-off run (SIGNOFF FAIL: stale pending rows; 2 pins over the
+       transition cap)
+     - -40.6 extracted after routing; -26.7 after the slew stage; +6.0 after swaps; +5.5 at sign-off
+     - 0.0 at sign-off
+     - +5.1 FF at sign-off
+     - 0
+     - 0
+     - 68,660
+     - 9,294
+     - route_run14

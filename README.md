@@ -14,7 +14,7 @@ macros.
 
 ![routed layout](runs/layout_final.png)
 
-The picture is the routed layout of run 13 (clean checkout of commit 9e71d95, RTL of commit 2079964), made by
+The picture is the routed layout of run 14 (clean checkout of commit ad39caf, RTL of commit 2079964), made by
 `make picture-final`.
 
 **Release 1.0, not signed off.** Release 1.0 is declared on the commit that brings these figures. Its figures
@@ -29,17 +29,17 @@ after the run in the Makefile). Each miss stands in
 signoff/pending with its figure, and the run's figures are recorded in runs/signoff.csv. The run record is
 runs/release_run.rst.
 
-**Run 13 (after release 1.0), not signed off.** One uninterrupted `make signoff THREADS=8 RUN_NAME=run13` from a
-clean checkout of commit 9e71d95 with an empty build folder (17,638 s, partly alongside other runs). It adds a
-transition repair stage on the routed database, in two passes on the extracted wires (record
-runs/route_run13.rst). Its verdict was SIGNOFF FAIL: 24 checks passed; routing, lvs and parasitics failed on 10
-nets that the new stage left unrouted (a buffer put beside its driver got no global route guide); electrical
-stayed open with 5 pins over the transition cap at SS_aged (run 10: 276). The own clock wire report failed on
-one 6.43 um stretch, and the own hand-off read-back on the same 10 nets. The cause of the open nets is fixed in
-the flow at commit 2e60940 (the incremental global route opens before the first edit, and the stage checks that
-every net has a wire), but that flow has not yet run in full. The table below gives run 13's figures where it
-names run 13, and the release run's elsewhere. Runs 9 and 10 (flow d8d687b; run 10 from a clean checkout) gave
-SIGNOFF OPEN with 276 pins over the cap and no open net.
+**Run 14 (after release 1.0), not signed off.** One uninterrupted `make signoff THREADS=8 RUN_NAME=run14` from a
+clean checkout of commit ad39caf with an empty build folder (18,227 s, 5 h 4 min, alongside trials on run 13's routed
+database for most of it; record runs/route_run14.rst). Its verdict was SIGNOFF FAIL: 24 checks passed;
+electrical stayed open with 2 pins over the transition cap at SS_aged (80.3 and 80.2 ps; run 13: 5); routing, lvs
+and parasitics failed only because their pending rows, written for run 13's 10 open nets, had nothing left under
+them (the open nets are gone, and the rows are removed since). The own clock wire report failed on the same
+6.43 um stretch of clock trunk, so `make signoff` exited with an error; the own hand-off read-back passed. After
+run 14, the transition repair stage keeps repeaters out of the memories' keep-outs and repairs in up to three
+passes (commits a16701c and d700269): in a trial on run 13's routed database that left no pin over the cap on
+the extracted wires, but that flow has not yet run in full. The table below gives run 14's figures where it
+names run 14, and the release run's elsewhere.
 
 **RTL freeze** is declared at commit b4cd7b7 (Tag Enforcer Design Plan, section 12). Two changes followed it,
 each for a sign-off report named in that section: the binding lookup's match register (one cycle more, first
@@ -50,19 +50,19 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 | target | required | measured | from |
 |---|---|---|---|
 | core clock at SS_aged (aged, +7% cell delay) | 0.943 ns (1.06 GHz) | every stage and sign-off at 0.943 ns | all runs |
-| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +5.8 ps (run 10: +7.4 ps; release2: +6.4 ps) | run 13 sign-off |
-| hold slack, every mode and corner | 0 or better | +5.7 ps at FF, +9.2 ps at TT, +13.6 ps at SS_aged | run 13 sign-off |
+| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +5.5 ps (run 13: +5.8 ps; release2: +6.4 ps) | run 14 sign-off |
+| hold slack, every mode and corner | 0 or better | +5.1 ps at FF, +8.8 ps at TT, +12.6 ps at SS_aged | run 14 sign-off |
 | shift mode slack at 100 MHz | 0 or better | setup +5.46 ns, hold +5.0 ps at worst | release2 sign-off |
-| data transition | 80 ps at most | 5 pins over at SS_aged (worst 89.3 ps), none at TT or FF, open (run 10: 276, 83 and 76; release2: 289, 62 and 55) | run 13 sign-off |
-| clock transition | 50 ps at most | 47.0 ps, worst register clock pin (run 10: 37.8 ps; release2: 77.1 ps on 3 pins) | run 13 sign-off |
-| port registers against their mean clock arrival | 5% of the period (47.2 ps), the sign-off's bar | 24.0 ps (release2: 36.9 ps) | run 13 sign-off |
-| clock skew and insertion | reported | 58.1 ps register skew, 329.6 ps mean insertion at SS_aged (`make clock-skew`; run 10: 52.3 ps; release2: 79.8 ps) | run 13 |
-| clock trunk on M6 and M7 apart from pin access | only M6 and M7 | 94.0% of the trunk wire; one stretch of 6.43 um on M5, open (release2: 79.5%, 70 stretches) | `make clock-wire`, run 13 |
-| routing | no violation | router 0 violations; 10 nets unrouted, open (run 10: 0) | run 13 sign-off |
+| data transition | 80 ps at most | 2 pins over at SS_aged (worst 80.3 ps), none at TT or FF, open (run 13: 5; run 10: 276, 83 and 76; release2: 289, 62 and 55) | run 14 sign-off |
+| clock transition | 50 ps at most | 47.0 ps, worst register clock pin (run 10: 37.8 ps; release2: 77.1 ps on 3 pins) | run 14 sign-off |
+| port registers against their mean clock arrival | 5% of the period (47.2 ps), the sign-off's bar | 25.2 ps (run 13: 24.0 ps; release2: 36.9 ps) | run 14 sign-off |
+| clock skew and insertion | reported | 58.5 ps register skew, 329.4 ps mean insertion at SS_aged (`make clock-skew`; run 10: 52.3 ps; release2: 79.8 ps) | run 14 |
+| clock trunk on M6 and M7 apart from pin access | only M6 and M7 | 94.0% of the trunk wire; one stretch of 6.43 um on M5, open (release2: 79.5%, 70 stretches) | `make clock-wire`, run 14 |
+| routing | no violation | router 0 violations, every net routed (run 13: 10 nets unrouted) | run 14 sign-off |
 | DRC | no class beyond a stock block's | no violation on the 77 windows drawn (of 384) | release2 sign-off |
-| LVS | clean | 10 nets open, open (memories as their LEF pins; run 10: clean) | run 13 sign-off |
-| static drop | 2% per rail at most | 1.36% (9.54 mV) at worst | run 13 sign-off |
-| power on the workload | reported | 90.6 mW (memories by their stated power) | run 13 sign-off |
+| LVS | clean | clean (memories as their LEF pins; run 13: 10 nets open) | run 14 sign-off |
+| static drop | 2% per rail at most | 1.36% (9.52 mV) at worst | run 14 sign-off |
+| power on the workload | reported | 90.6 mW (memories by their stated power) | run 14 sign-off |
 | global route overflow | 0 | 0 | release2 |
 | die area (outline of the freeze) | 37,300 um2 at most | 37,287.5 um2 (233.28 x 159.84 um) | release2 sign-off |
 | final netlist equal to the synthesized one | proved | proved (`equiv`) | release2 sign-off |
@@ -71,7 +71,7 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 | throughput, shortest frames | 8 cycles a frame at most | 8 (`bench_min_frame_cycles`) | release2 sign-off |
 | throughput, long frames | 1 cycle a beat | 1 (`bench_long_beat_cycles`) | release2 sign-off |
 | latency, first beat | 18 cycles at most | 17 (`bench_first_beat_cycles`) | release2 sign-off |
-| cells | about 50,000 planned, 100,000 at most | 68,662 placed, 50,360 synthesized (43,402 logic cells) | run 13 sign-off |
+| cells | about 50,000 planned, 100,000 at most | 68,660 placed, 50,360 synthesized (43,402 logic cells) | run 14 sign-off |
 | SLVT share | at most 25% of cells | 0.62% placed, 1.13% final | `make vt-share vt-share-final`, release2 |
 | utilization | 52% at floorplan, 75% at most after | 52.0% at floorplan, 59.4% final | `make utilization`, release2 |
 | coverage | 90% lines and branches | lines 100%, branches 99.1% | release2 sign-off |
@@ -83,12 +83,13 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 Closed: specification, reference model, RTL with its self-checking testbench, constraints by mode, grade setup,
 the flow from synthesis through the repair after routing to GDS and the hand-off views with their read-back,
 scan stitched and shifted, the clock tree with the memory clocks, the power grid and its drop, routing without a
-violation and LVS clean (runs 9 and 10; run 13 left 10 nets open, see below), the final netlist proved against the synthesized netlist and against the RTL, and the repair stage's
-timing correlated with the sign-off's (runs/eco_correlation.rst). Closed since release 1.0: the clock transition at TT (run 9). Open (signoff/pending, each with its figure
-and cause): 5 pins over the data transition cap at SS_aged; 10 nets left unrouted by the transition repair
-stage (routing, lvs, parasitics and the own hand-off read-back), fixed in the flow but not yet run in full; one
-6.43 um stretch of clock trunk on M5 (run 13). The run records (runs/route_run8.rst, runs/release_run.rst,
-runs/route_run9.rst, runs/route_run13.rst) give their causes.
+violation and LVS clean (runs 9, 10 and 14), the final netlist proved against the synthesized netlist and against
+the RTL, and the repair stage's timing correlated with the sign-off's (runs/eco_correlation.rst). Closed since
+release 1.0: the clock transition at TT (run 9), and the nets that the transition repair stage left unrouted in
+run 13 (run 14). Open (signoff/pending, each with its figure and cause): 2 pins over the data transition cap at
+SS_aged (run 14), with a fix in the flow that has not yet run in full; one 6.43 um stretch of clock trunk on M5
+(runs 9 to 14). The run records (runs/route_run8.rst, runs/release_run.rst, runs/route_run9.rst,
+runs/route_run13.rst, runs/route_run14.rst) give their causes.
 
 Own checks that stand beside `signoff` (each is seen to fail on a bad input in tests/cases or in its make
 target): the floorplan and scan check (scripts/check_floorplan.tcl), the four-state reset simulation
@@ -132,7 +133,7 @@ repository.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 42 min 34 s from a clean clone of commit 2e60940 with an empty HOME, alongside a flow run (16 steps passed; 20 min 1 s alone from commit ca8e4c7) |
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
-| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in two passes (resizing, repeaters, the changed cells legalized; pass 1 routes the design again in detail, pass 2 only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
+| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in up to three passes (resizing, repeaters kept out of the memories' keep-outs, the changed cells legalized; pass 1 routes the design again in detail, later passes only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
 | `make handoff RUN_NAME=release2` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
 | `make handoff-check` | reads every hand-off view back with its tool (scripts/check_handoff.sh); `make handoff-check-selftest` shows it failing on each broken view of tests/cases/handoff_*.sh |
