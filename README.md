@@ -86,9 +86,10 @@ scan stitched and shifted, the clock tree with the memory clocks, the power grid
 violation and LVS clean (runs 9, 10 and 14), the final netlist proved against the synthesized netlist and against
 the RTL, and the repair stage's timing correlated with the sign-off's (runs/eco_correlation.rst). Closed since
 release 1.0: the clock transition at TT (run 9), and the nets that the transition repair stage left unrouted in
-run 13 (run 14). Open (signoff/pending, each with its figure and cause): 2 pins over the data transition cap at
-SS_aged (run 14), with a fix in the flow that has not yet run in full; one 6.43 um stretch of clock trunk on M5
-(runs 9 to 14). The run records (runs/route_run8.rst, runs/release_run.rst, runs/route_run9.rst,
+run 13 (run 14). Open: 2 pins over the data transition cap at
+SS_aged (run 14), with a fix in the flow that has not yet run in full (its pending row is taken out for run 15,
+since a trial of the fix on the same routed database left 0 pins; a stale row fails its check); one 6.43 um stretch of clock trunk on M5
+(runs 9 to 14, in signoff/pending with its figure and cause). The run records (runs/route_run8.rst, runs/release_run.rst, runs/route_run9.rst,
 runs/route_run13.rst, runs/route_run14.rst) give their causes.
 
 Own checks that stand beside `signoff` (each is seen to fail on a bad input in tests/cases or in its make
