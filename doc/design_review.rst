@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L10 are causes that the routed runs 7 to 14 found and that the plan should have
+reading of the fixed plan. L1 to L11 are causes that the routed runs 7 to 15 found and that the plan should have
 caught. Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
@@ -221,5 +221,17 @@ SS_aged into the macros.
      - minor
      - A repeater that would stand in a memory's keep-out is moved back along its line towards the driver
        until clear, and stands no farther than 20 um from a driver that is not a buffer. In a trial on run
-       13's routed database, with the third pass: no pin over the cap on the extracted wires.
-     - run 13 and 14 records; not yet in a full run
+       13's routed database, with the third pass: no pin over the cap on the extracted wires; run 15: no
+       pin over the cap on the extracted wires after pass 3.
+     - run 13, 14 and 15 records
+   * - L11
+     - The plan states the port budgets against the register nearest the mean clock arrival, and the
+       sign-off takes that register at each corner in a session of its own. The flow loads the slow and the
+       fast corner in one session, where the same call takes the register nearest both means at once: a
+       different register, 4.2 ps earlier at SS_aged on the launch of every input port path, so the flow read
+       the worst input path at +5.1 ps where the sign-off read +0.9 ps.
+     - minor
+     - The flow should take the slow corner's register for the port budgets (OpenSTA keeps one reference
+       register for a port's -max and -min budgets). Tried in an analysis session on trial 2's final
+       database of the run 14 record: +0.88 ps, equal to the sign-off's; not yet in the flow.
+     - repair stage correlation record, port budget section

@@ -14,7 +14,7 @@ macros.
 
 ![routed layout](runs/layout_final.png)
 
-The picture is the routed layout of run 14 (clean checkout of commit ad39caf, RTL of commit 2079964), made by
+The picture is the routed layout of run 15 (clean checkout of commit d352462, RTL of commit 2079964), made by
 `make picture-final`.
 
 **Release 1.0, not signed off.** Release 1.0 is declared on the commit that brings these figures. Its figures
