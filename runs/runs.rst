@@ -218,3 +218,15 @@ without macros (11,900 um2).
      - 68,660
      - 9,294
      - route_run14
+   * - 15
+     - 2079964 (flow d700269), 32 columns
+     - clean checkout of d352462; three-pass transition repair; whole recorded sign-off run (SIGNOFF PASS, 28
+       passed; own clock wire report failed)
+     - -40.6 extracted after routing; -8.4 after the slew stage; +5.1 after swaps; +0.9 at sign-off
+     - 0.0 at sign-off
+     - +5.0 FF at sign-off
+     - 0
+     - 0
+     - 68,658
+     - 9,294
+     - route_run15

@@ -29,17 +29,7 @@ after the run in the Makefile). Each miss stands in
 signoff/pending with its figure, and the run's figures are recorded in runs/signoff.csv. The run record is
 runs/release_run.rst.
 
-**Run 14 (after release 1.0), not signed off.** One uninterrupted `make signoff THREADS=8 RUN_NAME=run14` from a
-clean checkout of commit ad39caf with an empty build folder (18,227 s, 5 h 4 min, alongside trials on run 13's routed
-database for most of it; record runs/route_run14.rst). Its verdict was SIGNOFF FAIL: 24 checks passed;
-electrical stayed open with 2 pins over the transition cap at SS_aged (80.3 and 80.2 ps; run 13: 5); routing, lvs
-and parasitics failed only because their pending rows, written for run 13's 10 open nets, had nothing left under
-them (the open nets are gone, and the rows are removed since). The own clock wire report failed on the same
-6.43 um stretch of clock trunk, so `make signoff` exited with an error; the own hand-off read-back passed. After
-run 14, the transition repair stage keeps repeaters out of the memories' keep-outs and repairs in up to three
-passes (commits a16701c and d700269): in a trial on run 13's routed database that left no pin over the cap on
-the extracted wires, but that flow has not yet run in full. The table below gives run 14's figures where it
-names run 14, and the release run's elsewhere.
+**Run 15 (after release 1.0): SIGNOFF PASS.** One uninterrupted `make signoff THREADS=8 RUN_NAME=run15` from a clean checkout of commit d352462 with an empty build folder (20,329 s, 5 h 39 min; record runs/route_run15.rst). Its verdict was SIGNOFF PASS: 28 checks passed, six not applicable (frozen, antenna, rebuilt, levels, faults, record), nothing in the pending list failed under it. The transition repair ran its three passes (12, 2 and then 0 pins over the cap on the extracted wires), and the electrical check passed at every corner; setup +0.9 ps at SS_aged (the flow's own report read +5.1 ps: its port budgets take another reference register than the sign-off's, see runs/eco_correlation.rst, not yet fixed in the flow), hold +5.0 ps at FF. The own clock wire report failed on the same 6.43 um stretch of clock trunk (in signoff/pending with four variants tried), so `make signoff` exited with an error; every other own check passed. Run 14 (commit ad39caf) left 2 pins over the cap. The table below gives run 15's figures where it names run 15, and the release run's elsewhere.
 
 **RTL freeze** is declared at commit b4cd7b7 (Tag Enforcer Design Plan, section 12). Two changes followed it,
 each for a sign-off report named in that section: the binding lookup's match register (one cycle more, first
@@ -50,19 +40,19 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 | target | required | measured | from |
 |---|---|---|---|
 | core clock at SS_aged (aged, +7% cell delay) | 0.943 ns (1.06 GHz) | every stage and sign-off at 0.943 ns | all runs |
-| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +5.5 ps (run 13: +5.8 ps; release2: +6.4 ps) | run 14 sign-off |
-| hold slack, every mode and corner | 0 or better | +5.1 ps at FF, +8.8 ps at TT, +12.6 ps at SS_aged | run 14 sign-off |
+| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +0.9 ps (run 14: +5.5 ps; release2: +6.4 ps) | run 15 sign-off |
+| hold slack, every mode and corner | 0 or better | +5.0 ps at FF, +7.9 ps at TT, +11.6 ps at SS_aged | run 15 sign-off |
 | shift mode slack at 100 MHz | 0 or better | setup +5.46 ns, hold +5.0 ps at worst | release2 sign-off |
-| data transition | 80 ps at most | 2 pins over at SS_aged (worst 80.3 ps), none at TT or FF, open (run 13: 5; run 10: 276, 83 and 76; release2: 289, 62 and 55) | run 14 sign-off |
+| data transition | 80 ps at most | none over at any corner (run 14: 2 pins at SS_aged, worst 80.3 ps; run 10: 276, 83 and 76; release2: 289, 62 and 55) | run 15 sign-off, electrical check passed |
 | clock transition | 50 ps at most | 47.0 ps, worst register clock pin (run 10: 37.8 ps; release2: 77.1 ps on 3 pins) | run 14 sign-off |
 | port registers against their mean clock arrival | 5% of the period (47.2 ps), the sign-off's bar | 25.2 ps (run 13: 24.0 ps; release2: 36.9 ps) | run 14 sign-off |
-| clock skew and insertion | reported | 58.5 ps register skew, 329.4 ps mean insertion at SS_aged (`make clock-skew`; run 10: 52.3 ps; release2: 79.8 ps) | run 14 |
-| clock trunk on M6 and M7 apart from pin access | only M6 and M7 | 94.0% of the trunk wire; one stretch of 6.43 um on M5, open (release2: 79.5%, 70 stretches) | `make clock-wire`, run 14 |
-| routing | no violation | router 0 violations, every net routed (run 13: 10 nets unrouted) | run 14 sign-off |
+| clock skew and insertion | reported | 56.9 ps register skew, 329.4 ps mean insertion at SS_aged (`make clock-skew`; run 14: 58.5 ps; release2: 79.8 ps) | run 15 |
+| clock trunk on M6 and M7 apart from pin access | only M6 and M7 | 93.9% of the trunk wire; one stretch of 6.43 um on M5, open (release2: 79.5%, 70 stretches) | `make clock-wire`, run 15 |
+| routing | no violation | router 0 violations, every net routed (run 13: 10 nets unrouted) | run 15 sign-off |
 | DRC | no class beyond a stock block's | no violation on the 77 windows drawn (of 384) | release2 sign-off |
-| LVS | clean | clean (memories as their LEF pins; run 13: 10 nets open) | run 14 sign-off |
+| LVS | clean | clean (memories as their LEF pins; run 13: 10 nets open) | run 15 sign-off |
 | static drop | 2% per rail at most | 1.36% (9.52 mV) at worst | run 14 sign-off |
-| power on the workload | reported | 90.6 mW (memories by their stated power) | run 14 sign-off |
+| power on the workload | reported | 90.6 mW (memories by their stated power) | run 15 sign-off |
 | global route overflow | 0 | 0 | release2 |
 | die area (outline of the freeze) | 37,300 um2 at most | 37,287.5 um2 (233.28 x 159.84 um) | release2 sign-off |
 | final netlist equal to the synthesized one | proved | proved (`equiv`) | release2 sign-off |
@@ -71,7 +61,7 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 | throughput, shortest frames | 8 cycles a frame at most | 8 (`bench_min_frame_cycles`) | release2 sign-off |
 | throughput, long frames | 1 cycle a beat | 1 (`bench_long_beat_cycles`) | release2 sign-off |
 | latency, first beat | 18 cycles at most | 17 (`bench_first_beat_cycles`) | release2 sign-off |
-| cells | about 50,000 planned, 100,000 at most | 68,660 placed, 50,360 synthesized (43,402 logic cells) | run 14 sign-off |
+| cells | about 50,000 planned, 100,000 at most | 68,658 placed, 50,360 synthesized (43,402 logic cells) | run 15 sign-off |
 | SLVT share | at most 25% of cells | 0.62% placed, 1.13% final | `make vt-share vt-share-final`, release2 |
 | utilization | 52% at floorplan, 75% at most after | 52.0% at floorplan, 59.4% final | `make utilization`, release2 |
 | coverage | 90% lines and branches | lines 100%, branches 99.1% | release2 sign-off |
@@ -86,11 +76,12 @@ scan stitched and shifted, the clock tree with the memory clocks, the power grid
 violation and LVS clean (runs 9, 10 and 14), the final netlist proved against the synthesized netlist and against
 the RTL, and the repair stage's timing correlated with the sign-off's (runs/eco_correlation.rst). Closed since
 release 1.0: the clock transition at TT (run 9), and the nets that the transition repair stage left unrouted in
-run 13 (run 14). Open: 2 pins over the data transition cap at
-SS_aged (run 14), with a fix in the flow that has not yet run in full (its pending row is taken out for run 15,
-since a trial of the fix on the same routed database left 0 pins; a stale row fails its check); one 6.43 um stretch of clock trunk on M5
-(runs 9 to 14, in signoff/pending with its figure and cause). The run records (runs/route_run8.rst, runs/release_run.rst, runs/route_run9.rst,
-runs/route_run13.rst, runs/route_run14.rst) give their causes.
+run 13 (run 14), and the data transitions (run 15: no pin over the cap at any corner). Open: one 6.43 um stretch
+of clock trunk on M5 (runs 9 to 15, in signoff/pending with its figure, cause and four variants tried), and the
+flow's port budget reference register, which differs from the sign-off's (runs/eco_correlation.rst; the flow's
+setup figure on input paths at SS_aged reads 4.2 ps better than the sign-off's, which is the one that counts).
+The run records (runs/route_run8.rst, runs/release_run.rst, runs/route_run9.rst,
+runs/route_run13.rst, runs/route_run14.rst, runs/route_run15.rst) give their causes.
 
 Own checks that stand beside `signoff` (each is seen to fail on a bad input in tests/cases or in its make
 target): the floorplan and scan check (scripts/check_floorplan.tcl), the four-state reset simulation
