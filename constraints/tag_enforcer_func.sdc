@@ -41,9 +41,22 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
+# Each port budget counts from one reference register, the one nearest the
+# mean clock arrival. The sign-off times one corner a session and so takes
+# the register nearest that corner's mean. The flow's repair sessions load
+# the slow and the fast corner together, where at_mean_arrival would take the
+# register nearest both means at once; they set ::port_reference_corner and
+# take the register nearest the slow corner's mean, as the sign-off does at
+# SS_aged (Tag Enforcer Design Review, L11). The sign-off, the hand-off views
+# and their read-back read this file without that variable.
 source /opt/signoff/sdc.tcl
-set core_clock      [at_mean_arrival clk]
-set reference_clock [at_mean_arrival ref_clk]
+if {[info exists ::port_reference_corner]} {
+    set core_clock      [corner_mean_reference clk $::port_reference_corner]
+    set reference_clock [corner_mean_reference ref_clk $::port_reference_corner]
+} else {
+    set core_clock      [at_mean_arrival clk]
+    set reference_clock [at_mean_arrival ref_clk]
+}
 
 # Ingress stream: 65% of the cycle is spent outside
 set ingress_inputs [get_ports {in_valid in_data[*] in_sop in_eop in_empty[*] in_error in_template[*] in_wlan[*]}]

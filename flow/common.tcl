@@ -44,8 +44,30 @@ proc read_timing_corners {} {
 # shift paths through the scan muxes are repaired in the same run.
 proc read_constraints {} {
     set ::scan_enable_free 1
+    set ::port_reference_corner SS_aged
     read_sdc constraints/tag_enforcer_func.sdc
+    unset ::port_reference_corner
     source $::platform/setRC.tcl
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the register nearest the
+# clock's mean arrival at one corner, as the sign-off picks it in a session
+# that holds that corner alone; at_mean_arrival's words where the corner has
+# no arrival (an ideal clock, or one corner loaded under another name).
+proc corner_mean_reference {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} { return [at_mean_arrival $clock] }
+    set mean [dict get $means $corner]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} { error "corner_mean_reference: $name reaches no register upright at $corner" }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "port budgets of $name count from $label ([format %.1f [expr {$off * 1e12}]] ps from the mean at $corner)"
+    return [list -clock $name -reference_pin $pin]
 }
 
 # SLVT stays out unless a stage frees it, so that its share is chosen.
