@@ -278,6 +278,96 @@ global_connect
 # the legalizer may search as far as the placement step allows.
 set displacement {27 54}
 detailed_placement -max_displacement $displacement
+
+# ---------------------------------------------------------------------------
+# Clock inputs clear of the M7 strap pairs
+# ---------------------------------------------------------------------------
+# A trunk net reaches a clock buffer by an M7 drop above the buffer's input.
+# Under an M7 strap pair there is none, and the router ran the last 6.43 um
+# of such a drop on M5 (runs 9 to 15, a leaf buffer of the FIFO's gated
+# clock). Every clock buffer and clock gate whose clock input lies under a
+# pair, or within 0.4 um of it, moves sideways off it and is legalized again.
+set dbu    [$block getDbUnitsPerMicron]
+set margin [expr {round(0.4 * $dbu)}]
+set push   [expr {round(0.5 * $dbu)}]
+set straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
+# A VDD and a VSS strap that overlap in y and stand under 1 um apart form a
+# pair. The memories' dense M7 merges into wider bands, which are left out.
+set pairs {}
+foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap low high bottom top
+    set joined 0
+    for {set index [expr {[llength $pairs] - 1}]} {$index >= 0 && $index >= [llength $pairs] - 4} {incr index -1} {
+        lassign [lindex $pairs $index] pair_low pair_high pair_bottom pair_top
+        if {$low - $pair_high >= $dbu || $bottom >= $pair_top || $top <= $pair_bottom} continue
+        lset pairs $index [list $pair_low [expr {max($high, $pair_high)}] [expr {max($bottom, $pair_bottom)}] [expr {min($top, $pair_top)}]]
+        set joined 1
+        break
+    }
+    if {!$joined} { lappend pairs $strap }
+}
+set pairs [lmap pair $pairs { if {[lindex $pair 1] - [lindex $pair 0] >= 3 * $dbu} continue; set pair }]
+puts "M7 strap pairs: [llength $pairs]"
+
+proc clock_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+    if {![string match BUF* $master]} { return "" }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return "" }
+    return $pin
+}
+
+proc strap_offset {x y flip} {
+    foreach pair $::pairs {
+        lassign $pair low high bottom top
+        set low  [expr {$low - $::margin}]
+        set high [expr {$high + $::margin}]
+        if {$x < $low || $x > $high || $y < $bottom || $y > $top} continue
+        return [expr {($x - $low < $high - $x) != $flip ? $low - $x - $::push : $high - $x + $::push}]
+    }
+    return 0
+}
+
+# {instance offset} for each clock input under a pair, with the offset in
+# database units that takes it clear
+proc inputs_under_pairs {flip} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set pin [clock_input $inst]
+        if {$pin eq ""} continue
+        set box [$pin getBBox]
+        set offset [strap_offset [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $flip]
+        if {$offset} { lappend found [list $inst $offset] }
+    }
+    return $found
+}
+
+# The legalizer moves some cells back under a pair; they move again, after
+# two rounds to the far side.
+set width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 0} {$round < 6} {incr round} {
+    set found [inputs_under_pairs [expr {$round >= 2}]]
+    puts "clock inputs under an M7 strap pair, round $round: [llength $found] moved"
+    if {![llength $found]} break
+    foreach item $found {
+        lassign $item inst offset
+        lassign [$inst getLocation] x y
+        set steps [expr {$offset > 0 ? ($offset + $width - 1) / $width : -((-$offset + $width - 1) / $width)}]
+        $inst setLocation [expr {$x + $steps * $width}] $y
+    }
+    detailed_placement -max_displacement $displacement
+}
+puts "clock inputs left under an M7 strap pair: [llength [inputs_under_pairs 0]]"
 estimate_parasitics -placement
 elapsed "memory clocks"
 
