@@ -11,19 +11,14 @@
 # The stage repairs in up to three passes, each judged on the extracted wires of the
 # routed database before it. An extraction drops the router's patches from
 # the database in memory, so every extraction runs in a session of its own,
-# and each pass reads the routed database afresh:
-#   pass 1  resizes drivers, adds repeaters and buffers, legalizes the
-#           changed cells alone, and routes every net again in detail (with
-#           only the changed nets' wires destroyed, the router stopped on a
-#           pin without an access point beside a moved cell, run 10 trial);
-#   pass 2  repairs what the new routes of pass 1 took over the cap (18 pins
-#           in the trial on run 9's database), and routes again in detail
-#           only the changed cells' nets and the nets of the cells beside
-#           them, so that the wires judged stay as they were. Should the
-#           router still stop on a pin without an access point, that cell's
-#           nets lose their wires too and the route is started again;
-#   pass 3  as pass 2, on the wires that pass 2 routed, if any pin is still
-#           over the cap there.
+# and each pass reads the routed database afresh. A pass resizes drivers,
+# adds repeaters and buffers, legalizes the changed cells alone, and routes
+# again in detail only the changed cells' nets and the nets of the cells
+# beside them, so that the wires judged stay as they were. Should the router
+# stop on a pin without an access point (run 10 trial, beside a moved cell),
+# that cell's nets lose their wires too and the route is started again.
+# Passes 2 and 3 repair what the new routes of the pass before took over the
+# cap, if any pin is still over it.
 # The stage writes slew.odb and the guides of its nets (slew.guide).
 
 source [file join [file dirname [info script]] common.tcl]
@@ -143,11 +138,15 @@ if {$mode eq "stage"} {
     extract_to $flow_dir/slew_pass1.spef
     elapsed "extraction before pass 1"
     if {![session pass1 {SLEW_MODE=apply SLEW_PASS=1 SLEW_INPUT=route SLEW_GUIDE=global_route.guide
-            SLEW_SPEF=slew_pass1.spef SLEW_OUTPUT=slew_pass1} $summary]} {
+            SLEW_SPEF=slew_pass1.spef SLEW_OUTPUT=slew_pass1_unrouted} $summary]} {
         puts [exec tail -30 $flow_dir/logs/slew_pass1.log]
         error "transition repair, pass 1, failed: see $flow_dir/logs/slew_pass1.log"
     }
     elapsed "pass 1"
+    if {[file exists $flow_dir/slew_pass1_unrouted.odb]} {
+        route_pass 1
+        elapsed "detailed route of pass 1"
+    }
     if {![session extract2 {SLEW_MODE=extract SLEW_INPUT=slew_pass1 SLEW_SPEF=slew_pass2.spef} $summary]} {
         error "extraction after pass 1 failed: see $flow_dir/logs/slew_extract2.log"
     }
@@ -256,12 +255,9 @@ global_route -start_incremental
 puts [format "pass $pass before: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
     [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# In the first pass every net is routed again in detail at the end, and in
-# the trial on run 9's database nets judged under 72 ps came out at up to
-# 85 ps on their new routes, so the margin is 15%. In later passes only
-# the changed cells' nets and their neighbours' are routed again, and the
-# other wires are the ones judged, so the margin is 10%.
-set limit [expr {($pass == 1 ? 0.85 : 0.9) * $grade(data_slew_ps)}]
+# Only the changed cells' nets and their neighbours' are routed again, and
+# the other wires are the ones judged, so the margin is 10%.
+set limit [expr {0.9 * $grade(data_slew_ps)}]
 set masters_before [dict create]
 set status_before [dict create]
 foreach inst [$block getInsts] {
@@ -591,50 +587,41 @@ proc destroy_wire {net} {
     return 1
 }
 set destroyed 0
-if {$pass == 1} {
-    # Every net is routed again in detail, on its guides: those of the nets
-    # kept are the global route stage's.
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        incr destroyed [destroy_wire $net]
-    }
-} else {
-    # The changed cells' nets, and those of every cell within 1 um sideways
-    # and one row up or down of a changed cell (its new place and its old),
-    # whose pin access the change can alter.
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] $inst
-    }
-    set row_height 270
-    set near [dict create]
-    foreach inst $resized_cells {
-        set box [$inst getBBox]
-        set old [dict get $locations [$inst getName]]
-        foreach {x0 y0 x1 y1} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [lindex $old 0] [lindex $old 1] [expr {[lindex $old 0] + [$box getDX]}] [expr {[lindex $old 1] + [$box getDY]}]] {
-            for {set y [expr {$y0 - $row_height}]} {$y <= $y0 + $row_height} {incr y $row_height} {
-                if {![dict exists $rows $y]} continue
-                foreach other [dict get $rows $y] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $x0 - 1000 || [$other_box xMin] > $x1 + 1000} continue
-                    dict set near [$other getName] $other
-                }
+# The changed cells' nets, and those of every cell within 1 um sideways
+# and one row up or down of a changed cell (its new place and its old),
+# whose pin access the change can alter.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
+}
+set row_height 270
+set near [dict create]
+foreach inst $resized_cells {
+    set box [$inst getBBox]
+    set old [dict get $locations [$inst getName]]
+    foreach {x0 y0 x1 y1} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [lindex $old 0] [lindex $old 1] [expr {[lindex $old 0] + [$box getDX]}] [expr {[lindex $old 1] + [$box getDY]}]] {
+        for {set y [expr {$y0 - $row_height}]} {$y <= $y0 + $row_height} {incr y $row_height} {
+            if {![dict exists $rows $y]} continue
+            foreach other [dict get $rows $y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 - 1000 || [$other_box xMin] > $x1 + 1000} continue
+                dict set near [$other getName] $other
             }
         }
     }
-    foreach inst [dict values $near] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    dict for {name net} $touched { incr destroyed [destroy_wire $net] }
-    puts "cells beside a changed cell: [dict size $near]"
 }
+foreach inst [dict values $near] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched { incr destroyed [destroy_wire $net] }
+puts "cells beside a changed cell: [dict size $near]"
 puts "nets routed again: $destroyed"
 
 set fillers {}
@@ -647,22 +634,6 @@ filler_placement $fillers
 global_connect
 check_placement
 
-if {$pass > 1} {
-    # The detailed route runs in a session of its own, which can start again.
-    write_db $flow_dir/$env(SLEW_OUTPUT).odb
-    elapsed "save"
-    exit
-}
-detailed_route \
-    -output_drc           $reports/slew_drc.rpt \
-    -droute_end_iter      64 \
-    -verbose              1
-elapsed "detailed route"
-check_routed
-
-# ---------------------------------------------------------------------------
-# Save
-# ---------------------------------------------------------------------------
-# The routed database is written before any extraction in this session.
+# The detailed route runs in a session of its own, which can start again.
 write_db $flow_dir/$env(SLEW_OUTPUT).odb
 elapsed "save"
