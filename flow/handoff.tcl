@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set handoff $flow_dir/handoff
 file mkdir $handoff
 
@@ -135,6 +136,11 @@ if {[info exists env(HANDOFF_MODE)]} {
     file copy -force $flow_dir/final.spef $handoff/tag_enforcer.spef
 
     # -----------------------------------------------------------------------
+    # Spare cells
+    # -----------------------------------------------------------------------
+    write_spare_list $handoff/tag_enforcer_spares.txt
+
+    # -----------------------------------------------------------------------
     # Constraints and timing models
     # -----------------------------------------------------------------------
     foreach mode {func shift} {
@@ -159,6 +165,7 @@ if {[info exists env(HANDOFF_MODE)]} {
         tag_enforcer.spef         "parasitics of the routed wires, for maximum and minimum RC alike"
         tag_enforcer_func.sdc     "flat constraints of mode func (scan_en 0, clk 0.943 ns, ref_clk 40 ns)"
         tag_enforcer_shift.sdc    "flat constraints of mode shift (scan_en 1, both clocks 10 ns)"
+        tag_enforcer_spares.txt   "spare cells for metal-only fixes: instance, master, centre x and y (um), cluster"
     }
     set database_hash [string range [lindex [exec sha256sum $flow_dir/final.odb] 0] 0 11]
 

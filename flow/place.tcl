@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_stage global_place
 set_routing_layers -signal M2-[lindex $grade(signal_layers) end] -clock M2-[lindex $grade(signal_layers) end]
 set block   [ord::get_db_block]
@@ -10,6 +11,13 @@ set started [clock seconds]
 proc elapsed {step} {
     puts [format "%-28s %5d s" $step [expr {[clock seconds] - $::started}]]
 }
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Inserted before any repair, dont_touch, and legalized below with the rest.
+insert_spares
+elapsed "spare cells"
 
 # ---------------------------------------------------------------------------
 # Electrical repair
@@ -20,7 +28,8 @@ elapsed "repair_design"
 
 # A repair cell named inside a hash array, or a buffer whose driver and
 # loads all lie in one array, joins that array's group, so that
-# legalization keeps it inside the fence.
+# legalization keeps it inside the fence. Spare cells join none, since
+# their outputs are open and they stand outside the fences.
 proc group_of_net {net skip} {
     set groups {}
     foreach iterm [$net getITerms] {
@@ -35,7 +44,7 @@ proc join_hash_groups {} {
     set block [ord::get_db_block]
     set joined 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL"} continue
+        if {[$inst getGroup] ne "NULL" || [string match spare_* [$inst getName]]} continue
         if {[regexp {^(u_hash_src|u_hash_dst)/} [$inst getName] -> unit]} {
             [$block findGroup $unit] addInst $inst
             incr joined
@@ -88,6 +97,7 @@ legalize
 optimize_mirroring
 check_placement -verbose
 elapsed "detailed placement"
+report_spares $reports/spare_cells.txt
 
 # ---------------------------------------------------------------------------
 # Save
