@@ -51,7 +51,7 @@ FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/floorplan.tcl $(FLOW_TCL))
 SCAN_HASH      := $(call digest,$(FLOORPLAN_HASH),flow/scan.tcl $(FLOW_TCL))
 PDN_HASH       := $(call digest,$(SCAN_HASH),flow/pdn.tcl $(FLOW_TCL))
 GLOBAL_HASH    := $(call digest,$(PDN_HASH) $(PLACE_TIMING_DRIVEN),flow/global_place.tcl $(FLOW_TCL))
-PLACE_HASH     := $(call digest,$(GLOBAL_HASH),flow/place.tcl $(FLOW_TCL))
+PLACE_HASH     := $(call digest,$(GLOBAL_HASH),flow/place.tcl flow/spares.tcl $(FLOW_TCL))
 STITCH_HASH    := $(call digest,$(PLACE_HASH),flow/stitch.tcl $(FLOW_TCL))
 CTS_HASH       := $(call digest,$(STITCH_HASH),flow/cts.tcl $(FLOW_TCL))
 GROUTE_HASH    := $(call digest,$(CTS_HASH),flow/global_route.tcl $(FLOW_TCL))
@@ -272,7 +272,7 @@ clock-skew: finish
 # Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC, with
 # a manifest naming the run (make handoff RUN_NAME=run8), commit and database
 RUN_NAME     ?= unnamed
-HANDOFF_HASH := $(call digest,$(GDS_HASH) $(RUN_NAME),flow/handoff.tcl $(FLOW_TCL))
+HANDOFF_HASH := $(call digest,$(GDS_HASH) $(RUN_NAME),flow/handoff.tcl flow/spares.tcl $(FLOW_TCL))
 
 handoff: $(STAMPS)/handoff.$(HANDOFF_HASH)
 

@@ -25,7 +25,7 @@ sta_session()      { timeout 600 sta -no_splash -exit scripts/check_handoff.tcl;
 # ---------------------------------------------------------------------------
 views=(tag_enforcer.gds tag_enforcer.lef tag_enforcer_SS_aged.lib tag_enforcer_TT.lib tag_enforcer_FF.lib
        tag_enforcer.v tag_enforcer_pg.v tag_enforcer_physical.v tag_enforcer.spef
-       tag_enforcer_func.sdc tag_enforcer_shift.sdc MANIFEST.txt)
+       tag_enforcer_func.sdc tag_enforcer_shift.sdc tag_enforcer_spares.txt MANIFEST.txt)
 absent=()
 for view in "${views[@]}"; do
   [ -s "$HANDOFF_DIR/$view" ] || absent+=("$view")
