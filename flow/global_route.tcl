@@ -61,10 +61,32 @@ if {$step == 1} {
 # the timing repair (run 8 trials: -434.5 ps after 2,656 buffers), and the
 # nets that exceed the cap once routed are mostly short nets with weak
 # drivers whose routes detour (run 7: 446 of 498 nets had a fanout under 4).
+# Beside and between the memories the extracted wires carry about 1.2 times
+# the capacitance per um that the global-route estimate gives (1.04 in open
+# rows), and over half the pins that routing took over the cap in run 15 had
+# their driver there, so such drivers are held to a target 14% lower.
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend memory_boxes [list [expr {[$box xMin] - 15000}] [expr {[$box yMin] - 2160}] \
+                               [expr {[$box xMax] + 15000}] [expr {[$box yMax] + 2160}]]
+}
+proc beside_memory {inst} {
+    set cell [$inst getBBox]
+    lassign [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] x0 y0 x1 y1
+    foreach box $::memory_boxes {
+        lassign $box left bottom right top
+        if {$x1 >= $left && $x0 <= $right && $y1 >= $bottom && $y0 <= $top} { return 1 }
+    }
+    return 0
+}
+
 proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
     global reports
+    set channel_limit [expr {0.86 * $limit}]
     for {set round 0} {$round < $rounds} {incr round} {
-        set_max_transition $limit [current_design]
+        set_max_transition $channel_limit [current_design]
         sta::redirect_file_begin $reports/transition_round$round.txt
         report_check_types -max_slew -violators
         sta::redirect_file_end
@@ -72,14 +94,16 @@ proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
         set drivers [dict create]
         set file [open $reports/transition_round$round.txt]
         while {[gets $file line] >= 0} {
-            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+            if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
             if {$pin eq ""} continue
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set inst [get_cells -of_objects $driver]
-                dict set drivers [get_full_name $inst] [list [get_property $inst ref_name] [get_full_name $net]]
+                set name [get_full_name $inst]
+                if {$slew <= $limit && ![beside_memory [sta::sta_to_db_inst $inst]]} continue
+                dict set drivers $name [list [get_property $inst ref_name] [get_full_name $net]]
             }
         }
         close $file
@@ -90,10 +114,14 @@ proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
             lassign $driver master net
             set bigger [next_size $master]
             if {[string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clkload)} $name]} continue
+            # A buffer behind a buffer at its largest size took over its net
+            # from a stronger driver and added a stage on the worst paths of
+            # run 15 (core_rst_n: 96 to 161 ps), so such nets wait for the
+            # repeaters of the repair after routing.
             if {$bigger ne ""} {
                 replace_cell $name $bigger
                 incr resized
-            } elseif {$buffer_stuck} {
+            } elseif {$buffer_stuck && ![regexp {^(BUF|INV|HB)} $master]} {
                 # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
                 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [string map {[ \\[ ] \\]} $net] \
                     -buffer_name transition_buffer_${round}_$buffered -net_name transition_net_${round}_$buffered
@@ -103,7 +131,7 @@ proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
             }
         }
         estimate_parasitics -global_routing
-        puts "transition round $round: [dict size $drivers] drivers over $limit ps, $resized upsized, $buffered buffered, $stuck without a larger size"
+        puts "transition round $round: [dict size $drivers] drivers over $limit ps ($channel_limit ps beside the memories), $resized upsized, $buffered buffered, $stuck without a larger size"
         if {!$resized && !$buffered} break
     }
 }
