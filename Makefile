@@ -193,7 +193,7 @@ clean:
 # ---------------------------------------------------------------------------
 # Tests and own checks
 # ---------------------------------------------------------------------------
-.PHONY: ci model cases vt-share vt-share-final reset-x
+.PHONY: ci model cases vt-share vt-share-final reset-x bench-assert-selftest
 
 ci:
 	scripts/ci.sh
@@ -214,6 +214,34 @@ vt-share-final: finish
 
 reset-x:
 	scripts/check_reset_x.sh
+
+# Each lookup condition, forced on the RTL for one cycle, must stop the bench
+# with the assertion of its name; the run with nothing forced must pass.
+ASSERT_CASES := read_beside_write piece_read_lost
+ASSERT_BUILD := $(BUILD)/bench_assert
+
+bench-assert-selftest:
+	@mkdir -p $(ASSERT_BUILD)
+	@verilator --binary -j $(THREADS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique --top-module forced_conditions \
+	    -o bench --Mdir $(ASSERT_BUILD)/obj $(RTL_FILES) rtl/models/*.sv tb/tag_enforcer_tb.sv \
+	    tb/lookup_control_checks.sv tests/cases/bench_assert/*.sv > $(ASSERT_BUILD)/build.log 2>&1 \
+	    || (tail -20 $(ASSERT_BUILD)/build.log; echo "bench-assert-selftest: the bench did not build"; exit 1)
+	@if $(ASSERT_BUILD)/obj/bench +test=fragments > $(ASSERT_BUILD)/none.log 2>&1 \
+	    && grep -q "^BENCH PASS" $(ASSERT_BUILD)/none.log && ! grep -q "^BENCH FAIL" $(ASSERT_BUILD)/none.log; then \
+	    echo "nothing forced: the bench passes"; \
+	else \
+	    echo "nothing forced: the bench did not pass"; tail -20 $(ASSERT_BUILD)/none.log; exit 1; \
+	fi
+	@for condition in $(ASSERT_CASES); do \
+	    if $(ASSERT_BUILD)/obj/bench +test=fragments +force=$$condition > $(ASSERT_BUILD)/$$condition.log 2>&1 \
+	        && ! grep -q "^BENCH FAIL" $(ASSERT_BUILD)/$$condition.log; then \
+	        echo "$$condition: the bench passed with the condition forced"; exit 1; \
+	    fi; \
+	    grep -q "Assertion failed in .*\.checks\.$$condition:" $(ASSERT_BUILD)/$$condition.log \
+	        || { echo "$$condition: its assertion did not fail"; tail -20 $(ASSERT_BUILD)/$$condition.log; exit 1; }; \
+	    echo "$$condition: the bench fails on its assertion as it must"; \
+	done
 
 # The layout picture of the README, made by scripts/layout_picture.py
 .PHONY: picture picture-final

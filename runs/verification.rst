@@ -62,29 +62,74 @@ kept.
 Survivors
 ---------
 
-Two mutants survive the draws of commits a71bafe and 2079964 (run 8), and one more survived the draw of commit 8ac656e. All three are
-held to be unreachable changes, by the reasoning below, which is not a proof.
+Two mutants survived the draws of commits a71bafe and 2079964 (run 8), and one more survived the draw of commit
+8ac656e. Each was held to be an unreachable change by reasoning that no test checked. The first is now caught by
+a test, the second is still a survivor and its argument is checked by assertions, and the third is no longer
+drawn.
 
 * ``egress_encap.sv``, ``fetch`` stuck at 0 in ``header_fresh <= fetch_pending && !fetch``. The mutant differs
-  only when a template fetch follows another in the next cycle. A fetch in cycle c leaves the frame's record with
-  its fetched flag set, so a second fetch in c+1 needs the frame to retire in c itself. A permitted frame retires
-  only once its header is in, which is after c. A dropped frame retires only in the idle state and then moves the
-  egress to discarding its beats, and a frame that reaches the template stage in the idle state with its decision
-  already made can only follow a malformed record, which retires as soon as its own decision is made, two or more
-  cycles ahead of the next decision. The backpressure run sends denied frames right ahead of permitted frames on
-  other templates, after long and short lead frames, to look for such a case. None was found.
+  only when a template fetch follows another in the next cycle. The argument held that a denied frame never
+  reaches the template stage unfetched with its decision made while the egress is idle. It missed that no fetch
+  is made while the frame in front sends its header. A short frame on a template without VLAN tags ends in its
+  last header beat, and the egress goes from the header state straight to idle. A denied frame that waited
+  behind it is then dropped in the same cycle as its own fetch, and the next frame is fetched in the cycle
+  after. The backpressure run now sends six such sequences. Each is a permitted frame with a 12-byte inner frame
+  held in its header by a 60-cycle stall, a denied frame of two or three beats, and a permitted frame on
+  another template. The mutant sums the checksum of the last frame from the denied frame's template words,
+  which the mutants check reports as caught (mutant 104, control draw)::
+
+      frame 328 beat 1:
+        expected 08004548006411544000a0114c47de99 sop 0 eop 0 empty 0 error 0 reply 0 mirror 0 piece 0 last 0 offset 0 set 0
+        seen     08004548006411544000a0116cc7de99 sop 0 eop 0 empty 0 error 0 reply 0 mirror 0 piece 0 last 0 offset 0 set 0
+
+* The same sequence with a denied frame of one beat fails on the RTL as it stands. The egress is idle again one
+  cycle sooner and takes the permitted frame while its header register still holds the denied frame's
+  template, because the fetch of the dropped frame also sets the header flag of the frame behind it. The first
+  beat then carries the denied frame's template (template 19 in place of 26)::
+
+      frame 328 beat 0:
+        expected d04113e5ebf7f35534a5a302810085bc sop 1 eop 0 empty 0 error 0 reply 0 mirror 1 piece 0 last 0 offset 0 set 0
+        seen     8b017a3a0f8e28a87288f7238100a61f sop 1 eop 0 empty 0 error 0 reply 0 mirror 1 piece 0 last 0 offset 0 set 0
+
+  This is a fault of the egress. The RTL is not changed by this work, so the one-beat case is left out of the
+  backpressure run until the egress is fixed, and the fault is open.
 * ``lookup_control.sv``, ``stage_kind[7] == KIND_LATER`` stuck at 1 in ``fragment_read`` (draw of commit
-  a71bafe). Every frame then reads the fragment state in stage 7, not only later pieces. Frames issue at least
-  two cycles apart, so such a read never meets a first-piece write in stage 8. The found registers that it
-  loads are loaded again by a later piece's own read before that piece's decision in stage 9. The only other
-  effect is a cycle taken from the expiry sweep, which can delay a clear, and an expired entry is not found
-  whether it has been cleared or not. Before a71bafe the same condition stood in stage 6 and was not drawn, so
-  the control figure fell from 19 to 18 by the draw, not by a weaker test.
+  a71bafe). Every frame then reads the fragment state in stage 7, not only later pieces. The argument rests on
+  two conditions that the RTL must never show, and both are now assertions in ``tb/lookup_control_checks.sv``,
+  which is bound into lookup control.
+
+  - ``read_beside_write`` fails when a frame that is not a later piece is in stage 7 in the same cycle as a
+    first-piece write in stage 8. Such a read would meet the write at the fragment port. Frames issue at least
+    two cycles apart, so this is not expected.
+  - ``piece_read_lost`` fails when a later piece decides in stage 9 and the fragment port did not serve its own
+    read two cycles before, because a write or the table clear took the port. Only then could the found
+    registers hold what an earlier read of another frame loaded.
+
+  The design's bench runs on netlists as well and so cannot reach inside the unit. The assertions therefore run
+  in a second bench of the sign-off configuration, which repeats all ten runs with the checks bound, in the
+  coverage and mutants checks. In the flattened mutant builds lookup control has no instance of its own, so the
+  assertions check the RTL and not the mutant, and the mutant still counts as a survivor. ``make
+  bench-assert-selftest`` builds the bench with ``tests/cases/bench_assert/forced_conditions.sv`` as its top.
+  That wrapper forces each condition on the RTL signals for one cycle of the fragments run, and the target
+  fails unless the bench then stops on the assertion of that name and passes with nothing forced. The
+  remaining effect of the mutant is a cycle taken from the expiry sweep, which can delay a clear. An expired
+  entry is not found whether it has been cleared or not. That part is still reasoning and has no assertion.
 * ``lookup_control.sv``, ``head_hashed`` stuck at 1 in ``key_valid = issue_open && head_hashed`` (32 columns,
-  draw of commit 8ac656e; the line changed since and the mutant is no longer drawn).
+  draw of commit 8ac656e). The line changed since, and the mutant is no longer drawn.
   The mutant raises ``key_valid`` for a frame that needs no hash (later piece, configuration, malformed). Such a
   frame issues at once, and the cycle after an issue is always closed, so the hash engine's column phase returns
   to its first half before the next key. The hash outputs of the spurious pass are never used, because the
   sequencer counts cycles from each real key transfer.
+
+The bench, coverage and mutants checks on the RTL of this change gave the lines below. The gate-level bench
+was run on the synthesized and final netlists of run 15, whose RTL is the same, and passed all ten runs on each
+netlist from three random starts and from all ones (``PASS  gatesim  20 of 20 items passed, 532 s``)::
+
+    PASS  bench        14 of 14 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 250 s
+    PASS  mutants      2 of 2 items passed, 545 s
+            pass all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+            pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+            note: survivor 96 (control): rtl/lookup_control.sv:367: 'stage_kind[7] == KIND_LATER' stuck at 1
 
 Mutants were redrawn after each RTL change, and the figures above are from the last draw.

@@ -66,6 +66,7 @@ rtl_checks() {
   step reset_x_selftest bash -c '! scripts/check_reset_x.sh tests/cases/reset_x/unreset_top.sv'
   step vt_share_selftest bash -c '! python3 scripts/check_vt_share.py tests/cases/vt_share/over_limit.v && python3 scripts/check_vt_share.py tests/cases/vt_share/within_limit.v'
   step utilization_selftest bash -c '! python3 scripts/check_utilization.py tests/cases/utilization place cts'
+  step bench_assert_selftest make THREADS=$side_threads bench-assert-selftest
 }
 
 # Function: lock, design, bench, coverage and mutants
@@ -132,8 +133,8 @@ wait $rtl
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
-steps=(model reset_x reset_x_selftest vt_share_selftest utilization_selftest grade function flow_grid flow
-       drop drop_selftest floorplan floorplan_selftest vt_share utilization early)
+steps=(model reset_x reset_x_selftest vt_share_selftest utilization_selftest bench_assert_selftest grade function
+       flow_grid flow drop drop_selftest floorplan floorplan_selftest vt_share utilization early)
 failed=()
 for name in "${steps[@]}"; do
   read -r status seconds 2> /dev/null < "$out/$name.status" || status=FAIL

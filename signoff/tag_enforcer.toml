@@ -44,6 +44,19 @@ lib   = { SS_aged = "build/grade/lib/fakeram7_128x64_SS_aged.lib", typical = "$F
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 # ---------------------------------------------------------------------------
+# Bench with assertions inside the unit
+# ---------------------------------------------------------------------------
+# The design's bench also runs on netlists, so it never reaches inside the
+# unit. The same runs are repeated here with the fragment port assertions
+# bound into lookup control, which has an instance of its own only in the
+# RTL, so the assertions are idle in the flattened mutant builds.
+[[extra_bench]]
+top      = "tag_enforcer_tb"
+files    = ["tb/tag_enforcer_tb.sv", "tb/lookup_control_checks.sv"]
+plusargs = ["+test=workload", "+test=latency", "+test=config", "+test=fragments", "+test=backpressure",
+            "+test=reset_core", "+test=reset_ref", "+test=options", "+test=malformed", "+test=random"]
+
+# ---------------------------------------------------------------------------
 # Crossings and inserted scan
 # ---------------------------------------------------------------------------
 # The aging tick toggles once a reference period and is synchronized into the

@@ -1041,6 +1041,27 @@ def run_backpressure():
                           note="permitted behind a denied frame")
         case.drain()
 
+    # A short frame on a template without VLAN tags ends in its last header
+    # beat, and a stall holds it there. The denied frame behind it waits
+    # unfetched, is dropped in the cycle the egress goes idle, and the next
+    # frame's template fetch follows in the cycle after. Its checksum must
+    # come from its own template. The denied frame takes two or three beats,
+    # because with one beat the permitted frame leaves with the denied
+    # frame's header (Verification of the RTL, section Survivors).
+    plain = net.template(vlans=0)
+    others = [slot for slot in slots if slot != plain]
+    for denied_length in (20, 40):
+        for index, slot in enumerate(others):
+            source, destination = net.pair()
+            net.send_data(source, destination, 12, template=plain, note="short frame held in its header")
+            case.stall(60)
+            source, destination = net.pair(permitted=False)
+            net.send_data(source, destination, denied_length, template=slot, note="denied behind it")
+            source, destination = net.pair()
+            net.send_data(source, destination, 64, template=others[(index + 1) % len(others)],
+                          note="permitted behind the denied frame")
+            case.drain()
+
     case.configure(read_registers(ALL_REGISTERS), note="final counter read")
     return case
 
