@@ -12,7 +12,8 @@ Tag Enforcer Design Review
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
 reading of the fixed plan. L1 to L11 are causes that the routed runs 7 to 15 found and that the plan should have
-caught. Each finding is given in the following table with its failing case, its severity, the
+caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its fix is in the RTL.
+Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
 density, the floorplan drop estimate and the cell count. The first routed run gives hold at FF and setup at
@@ -235,3 +236,14 @@ SS_aged into the macros.
        register for a port's -max and -min budgets). Tried in an analysis session on trial 2's final
        database of the run 14 record: +0.88 ps, equal to the sign-off's; not yet in the flow.
      - repair stage correlation record, port budget section
+   * - T1
+     - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
+       one beat and a permitted frame on another template behind it. The denied frame was dropped in the
+       cycle of its own template read. When that read landed, it also marked the header of the frame loaded
+       behind it as present, and that frame was taken one cycle before its own template reached the header
+       register. Its first beat carried the denied frame's template (template 19 in place of 26).
+     - serious
+     - The header flag of the frame in the template stage is set only by its own read, which is the read
+       that lands while its fetched flag is set. The checksum steps needed no change, because a new read
+       already cancels the steps of a dropped frame's template.
+     - backpressure

@@ -432,3 +432,11 @@ two state machines, and is fixed there (flow/synth.tcl). In the RTL, the two low
 CAPWAP header ends were registers without a reset whose input is always one. The check starts them at zero while
 synthesis ties them to one, and in one of two runs that difference spread into 30 parser registers. Those bits are
 now constants. Behaviour is unchanged and the testbench passes as before.
+
+A third change has been made for the reason "backpressure run, frame 328 beat 0 sent with the template of the
+denied frame ahead of it" (Tag Enforcer Design Review, T1). A denied frame that is dropped in the cycle of its
+own template read left that read to land in the next cycle, and the egress counted it as the header of the frame
+loaded behind it. The header flag of the template stage is now set only while the frame's own fetched flag is
+set, so a frame is taken only once its own template is in the header register. Only a frame loaded right
+behind such a dropped frame is affected, and it now leaves one cycle later with its own template. Latency and
+throughput are unchanged. The routed runs up to run 15 were built from the RTL before this change.

@@ -219,7 +219,9 @@ module egress_encap (
         if (fetch) begin
           next_fetched <= 1'b1;
         end
-        if (fetch_pending) begin
+        // Only the frame's own fetch sets the header flag. A fetch that lands
+        // while next_fetched is clear was made for a frame dropped since.
+        if (fetch_pending && next_fetched) begin
           next_header <= 1'b1;
         end
       end

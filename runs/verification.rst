@@ -73,26 +73,28 @@ drawn.
   is made while the frame in front sends its header. A short frame on a template without VLAN tags ends in its
   last header beat, and the egress goes from the header state straight to idle. A denied frame that waited
   behind it is then dropped in the same cycle as its own fetch, and the next frame is fetched in the cycle
-  after. The backpressure run now sends six such sequences. Each is a permitted frame with a 12-byte inner frame
-  held in its header by a 60-cycle stall, a denied frame of two or three beats, and a permitted frame on
-  another template. The mutant sums the checksum of the last frame from the denied frame's template words,
-  which the mutants check reports as caught (mutant 104, control draw)::
+  after. The backpressure run now sends nine such sequences. Each is a permitted frame with a 12-byte inner
+  frame held in its header by a 60-cycle stall, a denied frame of one, two or three beats, and a permitted
+  frame on another template. The mutant sums the checksum of the last frame from the denied frame's template
+  words, which the mutants check reports as caught (mutant 104, control draw, on the fixed RTL)::
 
       frame 328 beat 1:
-        expected 08004548006411544000a0114c47de99 sop 0 eop 0 empty 0 error 0 reply 0 mirror 0 piece 0 last 0 offset 0 set 0
-        seen     08004548006411544000a0116cc7de99 sop 0 eop 0 empty 0 error 0 reply 0 mirror 0 piece 0 last 0 offset 0 set 0
+        expected 08004548006411544000a0114c47de99 sop 0 eop 0 empty 0 error 0 reply 0 mirror 1 piece 0 last 0 offset 0 set 0
+        seen     08004548006411544000a0116cc7de99 sop 0 eop 0 empty 0 error 0 reply 0 mirror 1 piece 0 last 0 offset 0 set 0
 
-* The same sequence with a denied frame of one beat fails on the RTL as it stands. The egress is idle again one
-  cycle sooner and takes the permitted frame while its header register still holds the denied frame's
-  template, because the fetch of the dropped frame also sets the header flag of the frame behind it. The first
-  beat then carries the denied frame's template (template 19 in place of 26)::
+* The same sequence with a denied frame of one beat failed on the RTL of commit b585697. The egress was idle
+  again one cycle sooner and took the permitted frame while its header register still held the denied frame's
+  template, because the fetch of the dropped frame, landing in the next cycle, also set the header flag of the
+  frame loaded behind it. The first beat then carried the denied frame's template (template 19 in place of
+  26)::
 
       frame 328 beat 0:
         expected d04113e5ebf7f35534a5a302810085bc sop 1 eop 0 empty 0 error 0 reply 0 mirror 1 piece 0 last 0 offset 0 set 0
         seen     8b017a3a0f8e28a87288f7238100a61f sop 1 eop 0 empty 0 error 0 reply 0 mirror 1 piece 0 last 0 offset 0 set 0
 
-  This is a fault of the egress. The RTL is not changed by this work, so the one-beat case is left out of the
-  backpressure run until the egress is fixed, and the fault is open.
+  This was a fault of the egress, and it is fixed (Tag Enforcer Design Review, T1). The header flag is now set
+  only by a fetch that lands while the frame's own fetched flag is set. The one-beat case is part of the
+  backpressure run, which gave the lines above on the old RTL and passes on the fixed RTL.
 * ``lookup_control.sv``, ``stage_kind[7] == KIND_LATER`` stuck at 1 in ``fragment_read`` (draw of commit
   a71bafe). Every frame then reads the fragment state in stage 7, not only later pieces. The argument rests on
   two conditions that the RTL must never show, and both are now assertions in ``tb/lookup_control_checks.sv``,
@@ -121,15 +123,20 @@ drawn.
   to its first half before the next key. The hash outputs of the spurious pass are never used, because the
   sequencer counts cycles from each real key transfer.
 
-The bench, coverage and mutants checks on the RTL of this change gave the lines below. The gate-level bench
-was run on the synthesized and final netlists of run 15, whose RTL is the same, and passed all ten runs on each
-netlist from three random starts and from all ones (``PASS  gatesim  20 of 20 items passed, 532 s``)::
+The design, bench, coverage and mutants checks on the fixed RTL gave the lines below, with the mutant items
+of the report. Lines are 100% (999 of 999) and branches 99.1% (525 of 530), as before the fix. The reference
+model's tests, the four-state reset simulation and ``make bench-assert-selftest`` pass on the same RTL::
 
-    PASS  bench        14 of 14 items passed, 161 s
-    PASS  coverage     3 of 3 items passed, 250 s
-    PASS  mutants      2 of 2 items passed, 545 s
-            pass all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
-            pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  bench        14 of 14 items passed, 249 s
+    PASS  coverage     3 of 3 items passed, 262 s
+    PASS  mutants      2 of 2 items passed, 494 s
+            all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+            control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
             note: survivor 96 (control): rtl/lookup_control.sv:367: 'stage_kind[7] == KIND_LATER' stuck at 1
+
+The gate-level bench was not run on the fixed RTL, because no netlist has been built from it. The synthesized
+and final netlists of run 15 come from the RTL before the fix and passed the ten runs without the one-beat case
+(``PASS  gatesim  20 of 20 items passed, 532 s``).
 
 Mutants were redrawn after each RTL change, and the figures above are from the last draw.

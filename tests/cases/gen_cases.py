@@ -1045,12 +1045,12 @@ def run_backpressure():
     # beat, and a stall holds it there. The denied frame behind it waits
     # unfetched, is dropped in the cycle the egress goes idle, and the next
     # frame's template fetch follows in the cycle after. Its checksum must
-    # come from its own template. The denied frame takes two or three beats,
-    # because with one beat the permitted frame leaves with the denied
-    # frame's header (Verification of the RTL, section Survivors).
+    # come from its own template. A denied frame of one beat leaves the
+    # egress idle one cycle sooner, before the permitted frame's template
+    # has reached the header register.
     plain = net.template(vlans=0)
     others = [slot for slot in slots if slot != plain]
-    for denied_length in (20, 40):
+    for denied_length in (12, 20, 40):
         for index, slot in enumerate(others):
             source, destination = net.pair()
             net.send_data(source, destination, 12, template=plain, note="short frame held in its header")
