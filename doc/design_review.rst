@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L11 are causes that the routed runs 7 to 15 found and that the plan should have
+reading of the fixed plan. L1 to L14 are causes that the routed runs 7 to 15 and trial 16 found and that the plan should have
 caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its fix is in the RTL.
 Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
@@ -232,10 +232,41 @@ SS_aged into the macros.
        different register, 4.2 ps earlier at SS_aged on the launch of every input port path, so the flow read
        the worst input path at +5.1 ps where the sign-off read +0.9 ps.
      - minor
-     - The flow should take the slow corner's register for the port budgets (OpenSTA keeps one reference
-       register for a port's -max and -min budgets). Tried in an analysis session on trial 2's final
-       database of the run 14 record: +0.88 ps, equal to the sign-off's; not yet in the flow.
-     - repair stage correlation record, port budget section
+     - The flow's repair sessions take the register nearest the slow corner's mean for the port budgets
+       (OpenSTA keeps one reference register for a port's -max and -min budgets), and the sign-off and the
+       hand-off views keep the register of each corner's own session. On run 15's final database: +0.88 ps,
+       equal to the sign-off's +0.86 ps.
+     - repair stage correlation record, port budget section; trial 16
+   * - L12
+     - The plan sizes the channels beside and between the memories by their pins, and the flow repaired
+       transitions there on the global-route estimate. Routed, the wires there carry about 1.2 times the
+       capacitance per um of the estimate (1.04 in open rows), while their lengths follow the guides (median
+       1.02 of the guide). Of the 228 pins over the cap on run 15's first extraction, 165 had their driver
+       beside or between memories, 111 were on nets that must cross a memory, and 118 had read 72 ps or less
+       on the estimate.
+     - minor
+     - At global route, a driver beside or between the memories (within 15 um of one at its height) is held
+       to a target 14% lower than the rest (62 ps against 72 ps).
+     - trial 16
+   * - L13
+     - At global route, a driver over the cap with no larger size got a BUFx4 beside it that took over its
+       whole net. Behind a buffer already at its largest size, that added a stage with a weaker driver on the
+       worst paths (``core_rst_n``: 96 to 161 ps for the stage), and the step took setup from -0.2 to
+       -55.5 ps in run 15.
+     - minor
+     - No buffer goes behind a buffer or inverter at its largest size. Such nets are limited by their wire
+       and wait for the repeaters of the repair after routing. On run 15's database before that step, with
+       L12 as well: setup -12.5 ps after the step, against -34.4 ps with the old rules on the same route.
+     - trial 16
+   * - L14
+     - The plan runs the clock trunk on M6 and M7 and places clock buffers anywhere in the rows. A leaf
+       buffer whose input lies under an M7 strap pair can't be reached by an M7 drop, and the router ran the
+       last 6.43 um of that drop on M5 (runs 9 to 15, a leaf buffer of the FIFO's gated clock).
+     - minor
+     - After the tree is built, every clock buffer and clock gate whose clock input lies under an M7 strap
+       pair or within 0.4 um of it is moved sideways off it and legalized again (run 15's tree: 317 moved,
+       8 left after six rounds).
+     - trial 16, own clock wire report
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
        one beat and a permitted frame on another template behind it. The denied frame was dropped in the

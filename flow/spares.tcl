@@ -83,10 +83,10 @@ proc spare_instances {block} {
 # no spare, run down the narrow channels between memories, and then fill the
 # core on a staggered grid. A site within the clearance of a fence or of a
 # memory's keep-out is dropped, so that the legalizer never has to carry a
-# spare across a fence or a memory. Note that cells in the middle of a fence
-# are still up to about 26 um from the nearest cluster. Members are lined up
-# in two rows about the site, and one tie cell drives every input of its
-# cluster.
+# spare across a fence or a memory. Each fence gets one cluster of its own at
+# its centre, whose members join the fence's group, since cells in the middle
+# of a fence are up to about 26 um from the ring. Members are lined up in two
+# rows about the site, and one tie cell drives every input of its cluster.
 proc insert_spares {} {
     global spare_recipe spare_tie spare_pitch spare_clearance spare_ring_offset
     set block [ord::get_db_block]
@@ -159,12 +159,22 @@ proc insert_spares {} {
         foreach other $kept {
             if {hypot($x - [lindex $other 0], $y - [lindex $other 1]) < 0.6 * $spare_pitch} { set near 1; break }
         }
-        if {!$near} { lappend kept $site }
+        if {!$near} { lappend kept [list $x $y ""] }
+    }
+
+    # Fence centres
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend kept [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2000.0}] $group]
+        }
     }
 
     set cluster 0
     foreach site $kept {
-        lassign $site x y
+        lassign $site x y group
         set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${cluster}_tie]
         set low [odb::dbNet_create $block spare_${cluster}_low]
         [$tie findITerm L] connect $low
@@ -180,6 +190,9 @@ proc insert_spares {} {
                 lappend members $inst
                 incr index
             }
+        }
+        if {$group ne ""} {
+            foreach inst $members { $group addInst $inst }
         }
         set start [expr {round($x * 1000)}]
         foreach inst $members { set start [expr {$start - [[$inst getMaster] getWidth] / 4}] }
