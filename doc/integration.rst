@@ -342,3 +342,56 @@ The fabric port rejoins the pieces of a fragmented frame by ``out_piece_set``. A
 set under that number, and the port must then discard any older pieces held under it. Reply frames leave with
 ``out_reply`` on every beat and are meant for the control plane. ``out_mirror`` asks the fabric port to copy the
 frame, and ``out_error`` marks a frame that must not be delivered as good.
+
+11. Spare cells
+===============
+
+From release 1.2 on, the block holds clusters of spare gates for a fix in metal alone. The place stage inserts
+them after global placement (flow/spares.tcl), with every input tied low through the cluster's own tie cell and
+every output open. Each spare and its tie net are set dont_touch, so no later repair resizes, buffers or removes
+them. A cluster holds the gates in the following table, all in the RVT flavour that the logic mostly uses.
+
+==========================  ======  ==============================================
+Cell                        Count   Use
+==========================  ======  ==============================================
+``NAND2x1_ASAP7_75t_R``     2       two-input NAND
+``NOR2x1_ASAP7_75t_R``      1       two-input NOR
+``INVx1_ASAP7_75t_R``       2       inverter
+``AOI21x1_ASAP7_75t_R``     1       and-or-invert
+``OAI21x1_ASAP7_75t_R``     1       or-and-invert
+``BUFx2_ASAP7_75t_R``       1       buffer
+``TIELOx1_ASAP7_75t_R``     1       tie cell of the cluster's inputs
+==========================  ======  ==============================================
+
+The clusters ring the two hash fences, run down the narrow channels between the memories, fill the rest of the
+core on a staggered 18 um grid, and one stands at the centre of each fence as a member of its group. A fix
+takes the inputs that it needs off the tie net and connects them to the logic in metal alone. No flop is among the spares. A spare scan flop with its clock tied is traced to no clock
+port, so the scan stitching stops on it, and a flop off the chains breaks the floorplan and scan check.
+
+On run 15's global placement, the place stage made 85 clusters (765 cells, 1.1% of run 15's placed cells), and every
+logic cell stood within 19.9 um of a cluster. The hand-off folder lists every spare with its master, centre and
+cluster in ``tag_enforcer_spares.txt``, and the manifest names that file. The map of that trial is given below
+(4 x 8 um a character, north up; ``o`` a cluster, ``M`` a memory with its keep-out, ``H`` a hash fence)::
+
+    +----------------------------------------------------------+
+    |...MMMMMMMMMMoMMMMMMMMMoMMMMMMMMMM.o.MMMMMMMMMMoMMMMMMMMMM|
+    |...MMMMMMMMMM.MMMMMMMMMMMMMMMMMMMM...MMMMMMMMMM.MMMMMMMMMM|
+    |..oMMMMMMMMMMoMMMMMMMMMoMMMMMMMMMM.o.MMMMMMMMMMoMMMMMMMMMM|
+    |...MMMMMMMMMMoMMMMMMMMMoMMMMMMMMMM.o.MMMMMMMMMMoMMMMMMMMMM|
+    |...MMMMMMMMMM.MMMMMMMMMMMMMMMMMMMM...MMMMMMMMMM.MMMMMMMMMM|
+    |...MMMMMMMMMMoMMMMMMMMMoMMMMMMMMMM.o.MMMMMMMMMMoMMMMMMMMMM|
+    |..oMMMMMMMMMM.MMMMMMMMMMMMMMMMMMMM...MMMMMM........o...o..|
+    |...MMMMMMMMMMoMMMMMMMMMMoMMMMMMMMM.o.MMMMMM...............|
+    |...MMMMMMMMMMoMMMMMMMMMoMMMMMMMMMM.o.MMMMMM.o....o...o....|
+    |...MMMMMMMMMM.MMMMMMMMMMMMMMMMMMMM...MMMMMM...............|
+    |...MMMMMMMMMM.MMMMMMMMMMMMMMMMMMMM...o....o...o....o...o..|
+    |...oHHoHHoHHoHHHoHHoHHoHHoHHHo............................|
+    |...oHHHHHHHHHHHHoHHHHHHHHHHHHo.....o....o...o....o...o....|
+    |....HHHHHHHHHHHHHHHHHHHHHHHHH.............................|
+    |...oHHHHHoHHHHHHoHHHHHoHHHHHHo...o...o....o...o....o...o..|
+    |...oHHHHHHHHHHHHoHHHHHHHHHHHHo............................|
+    |....HHHHHHHHHHHHHHHHHHHHHHHHH......o....o...o....o...o....|
+    |...oHHoHHoHHoHHHoHHoHHoHHoHHHo............................|
+    |.................................o...o....o...o....o...o..|
+    |..........................................................|
+    +----------------------------------------------------------+
