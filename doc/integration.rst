@@ -10,16 +10,19 @@ Tag Enforcer Integration Notes
 ========
 
 The tag enforcer is one flat hard block, ``tag_enforcer``, closed on ASAP7 at the long-life grade (aged SS,
-0.63 V, 100 C, cell delays +7%) with a 1.06 GHz core clock. It holds nine SRAM macros and, in run 8, 68,725
-standard cells without the macros, taps, fill and decaps. The die of run 8 is 233.28 x 159.84 um (37,287.5 um2),
-as in run 7. Ingress pins are on the west edge and egress pins on the east edge, both on M4. Clocks, resets and
+0.63 V, 100 C, cell delays +7%) with a 1.06 GHz core clock. It holds nine SRAM macros and, in run 15, 68,658
+standard cells without the macros, taps, fill and decaps. The die is 233.28 x 159.84 um (37,287.5 um2). Ingress pins are on the west edge and egress pins on the east edge, both on M4. Clocks, resets and
 scan pins are on the south edge, on M5. The supply pins are on M9.
 
-The block is not signed off. The release run (release2, the flow of commit c76be4b from a clean checkout) met
-setup at SS_aged with 6.4 ps of slack and hold at every corner. It left data transitions over the 80 ps cap and
-three clock pins over the 50 ps clock cap at TT open (README, signoff/pending). The hand-off views of section 3
-were read back on the release run's database. The other figures in these notes come from run 8, whose database
-equals the release run's up to the repair after routing, and each names the run that made it.
+Release 1.1 of the block is signed off. Its views and every figure in these notes come from run 15, one
+``make signoff`` from a clean checkout of commit d352462, whose whole sign-off gave SIGNOFF PASS in both modes
+at SS_aged, TT and FF. Setup at SS_aged was met with 0.9 ps of slack and hold at every corner with 5.0 ps or
+more. The hand-off views of section 3 were written and read back in that run.
+
+Release 1.1 carries one known functional fault of the egress. When a denied frame is dropped in the same cycle
+as its own template is read, the next frame can leave with the denied frame's template in its first beat. It was
+seen with a short frame held in its last header beat by ``out_ready`` low, followed by a one-beat denied frame and
+a permitted frame on another template. The RTL fix follows in the next release.
 
 2. Instances on the controller
 ==============================
@@ -35,10 +38,11 @@ is placed with its ingress edge facing the packet buffer and its egress edge fac
 blocks M1 to M8 over the whole outline, so no chip signal can cross a copy, and M9 carries only the block's supply
 straps. Chip-level timing can use the Liberty models, one per corner. Flat timing needs the netlist once and the
 SPEF once per copy (``read_spef -path u_enforcer0 tag_enforcer.spef`` and so on), at about 275,000 instances for
-the four copies of the release netlist without physical-only cells (68,734 each).
+the four copies of the netlist without physical-only cells (68,667 instances each, the memories included).
 
-Hold at FF was met inside the block in run 8 with 5.0 ps of slack (a scan path into
-``u_egress.decision_write[0]``), and the release run's views carry the same repair.
+Hold at FF was met inside the block in run 15 with 5.0 ps of slack (a scan path from
+``u_control.piece_tunnel[3][30]`` into ``u_control.piece_tunnel[2][30]``), and the hand-off views carry the same
+repair.
 
 3. Hand-off views
 =================
@@ -73,7 +77,7 @@ outline on M1 to M7. Each model has arcs from ``clk`` and times a register path 
 its wrapper. The SPEF annotates every driver that has a load. Each SDC reads no file and names no absolute path,
 and with it every register is clocked and every endpoint is constrained. In mode ``shift`` OpenSTA passes no
 edge through a clock gate whose test enable is held at 1, so the endpoints behind the clock gates (4,192 in run
-7) are counted apart, and any other unconstrained endpoint fails. The sign-off times those registers.
+15) are counted apart, and any other unconstrained endpoint fails. The sign-off times those registers.
 
 Each timing model is written in an OpenROAD session of its own, from the final netlist with its extracted
 parasitics and the functional constraints. With several corners loaded, the fast model would take the slow
@@ -92,16 +96,16 @@ sources and reads nothing, names leaf pins and ports only, and states its port b
 clock arrival is nearest the mean (``-reference_pin``). The memory derates name ``*/fakeram*``, so the file reads
 with the views of any corner.
 
-The read-back of the release run's views (release2) gave the figures in the following table.
+The read-back of run 15's views gave the figures in the following table.
 
 ========================================  ==============================================================
-Item                                      Release run
+Item                                      Run 15
 ========================================  ==============================================================
-``clk`` to ``out_valid`` in each model    439.2 ps at SS_aged, 300.2 ps at TT, 236.9 ps at FF
+``clk`` to ``out_valid`` in each model    463.8 ps at SS_aged, 315.7 ps at TT, 248.4 ps at FF
 arcs from ``clk`` in each model           526
 pins                                      357 signal pins in the abstract, each model and each netlist
-netlist cells                             68,734 without and 169,018 with taps, fill and decaps
-slack on the hand-off views, SS_aged      setup +6.4 ps, hold 8.4 ps in mode ``func``
+netlist instances                         68,667 without and 168,936 with taps, fill and decaps
+slack on the hand-off views, SS_aged      setup +0.9 ps, hold 11.6 ps in mode ``func``
 ========================================  ==============================================================
 
 4. Port timing
@@ -137,17 +141,16 @@ The chip meets the budgets when its tree brings the edge to the block's port reg
 own registers at the other end of each port path. The block's own tree adds the insertion delays in the next
 table between the ``clk`` pin and its registers. The Liberty models carry the insertion delays of the run they were
 written from, so chip timing with the models counts each budget from the right edge. The models of section 3 come
-from the release run, whose clock tree is run 8's, so they carry the mean arrivals of the next table. In the
-sign-off of run 8 the 667 port registers of ``clk`` stood within 36.9 ps of their mean, against a bar of 47.15 ps (5% of the
-period). Note that this bar differs from the fixed 30 ps of run 7, where the registers stood within 18.4 ps.
+from run 15 and carry the mean arrivals of the next table. In the sign-off of run 15 the 667 port registers of
+``clk`` stood within 24.2 ps of their mean, against a bar of 47.15 ps (5% of the period).
 
-=========  =====================================  ===================================
-Corner     Mean arrival at the registers (run 8)  Farthest port register (run 8)
-=========  =====================================  ===================================
-SS_aged    308.9 ps                               272.0 ps (36.9 ps early)
-TT         213.0 ps                               191.0 ps (22.0 ps early)
-FF         170.9 ps                               155.8 ps (15.1 ps early)
-=========  =====================================  ===================================
+=========  ======================================  ====================================================
+Corner     Mean arrival at the registers (run 15)  Farthest port register (run 15)
+=========  ======================================  ====================================================
+SS_aged    304.9 ps                                329.1 ps (24.2 ps late, ``u_parser.spare_data[9]``)
+TT         215.4 ps                                235.6 ps (20.2 ps late)
+FF         176.1 ps                                194.1 ps (18.1 ps late)
+=========  ======================================  ====================================================
 
 5. Clocks and resets
 ====================
@@ -190,7 +193,7 @@ after a core reset, and a fragment piece in the first cycle after a reference re
 =======
 
 The block is full scan with 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
-placement. ``scan_en`` at 1 selects shift, in which both clocks run at 100 MHz. The chains of run 8 are given in
+placement. ``scan_en`` at 1 selects shift, in which both clocks run at 100 MHz. The chains of run 15 are given in
 the following table, from the stitching report.
 
 =========  ===========  ======================  =================================
@@ -232,16 +235,16 @@ The chip must feed each copy at these sites or closer together, aligned to the c
 judged for any other arrangement.
 
 The limit is 2% of the supply per rail, and it covers the chip's and the block's drop together, because their
-drops add. The block's share, measured by the whole sign-off run of run 8 at TT with 90.4 mW on the workload, and
-the share it leaves to the chip's bumps, package and grid down to the block's M9 pins, are given in the following
-table.
+drops add. The block's share, measured by the whole sign-off run of run 15 at TT with 90.6 mW on the workload,
+and the share it leaves to the chip's bumps, package and grid down to the block's M9 pins, are given in the
+following table.
 
 ======  ====================================  =================================
-Rail    Block drop (run 8)                    Left to the chip (run 8)
+Rail    Block drop (run 15)                   Left to the chip (run 15)
 ======  ====================================  =================================
-VDD     1.34% (9.37 mV), at the fragment      0.66% (4.63 mV)
+VDD     1.34% (9.38 mV), at the fragment      0.66% (4.62 mV)
         state macro
-VSS     1.29% (9.06 mV), at a clock leaf      0.71% (4.94 mV)
+VSS     1.36% (9.53 mV), at a clock leaf      0.64% (4.47 mV)
         buffer
 ======  ====================================  =================================
 
@@ -262,13 +265,14 @@ all                  9                  40 mW
 ===================  ======  =========  ==========
 
 The sign-off adds the assumed power to what each macro's Liberty view gives on the workload, about 3.0 mW each,
-so run 8 counted 67.0 mW of memory power (27.0 from Liberty, 40.0 assumed) within its 90.4 mW. The drop of
+so run 15 counted 67.0 mW of memory power (27.0 from Liberty, 40.0 assumed) within its 90.6 mW. The drop of
 section 7 was judged at that power.
 
 The figures that rest on the typical-only memory views are estimates. They are the timing of every path into or out
 of a memory, at every corner (the slow corner uses an aged copy of the typical view, and the SDC derates the
-memories by 10%), the memory power, and with it the total power (90.4 mW in run 8), the static drop and the share
-left to the chip. The setup miss of run 8 is on an ingress path that passes no memory, and it is not an estimate.
+memories by 10%), the memory power, and with it the total power (90.6 mW in run 15), the static drop and the share
+left to the chip. The block's worst setup path in run 15 (``in_data[50]`` to ``u_parser.current[50]``, +0.9 ps)
+is an ingress path that passes no memory, so its slack is not an estimate.
 The port arcs of the timing models start or end at registers and pass no memory. The memories' layouts are empty
 cells, so DRC and LVS inside their outlines were not checked.
 

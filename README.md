@@ -14,22 +14,41 @@ macros.
 
 ![routed layout](runs/layout_final.png)
 
-The picture is the routed layout of run 15 (clean checkout of commit d352462, RTL of commit 2079964), made by
-`make picture-final`.
+The picture is the routed layout of run 15, made by `make picture-final`.
 
-**Release 1.0, not signed off.** Release 1.0 is declared on the commit that brings these figures. Its figures
-come from one uninterrupted
-`make signoff` from a clean checkout of commit c76be4b with an empty build folder (run "release2", 8 threads,
-90 min 31 s), which builds the flow to GDS, the hand-off views, every own check and the whole recorded `signoff run`
-in both modes (`func`, `shift`) at SS_aged, TT and FF. Its verdict was SIGNOFF OPEN: 26 checks passed, two were open, failing only on items that stand in
-the pending list (clocks, electrical), and six had nothing to judge. `make signoff` itself exited with an error, because the
-own hand-off read-back failed on a fault of the check (fixed in commit 4307a2f, see Hand-off). The own clock wire
-report also failed, but the target passed it on, since its output went through `tee` without `pipefail` (fixed
-after the run in the Makefile). Each miss stands in
-signoff/pending with its figure, and the run's figures are recorded in runs/signoff.csv. The run record is
-runs/release_run.rst.
+## Release 1.1
 
-**Run 15 (after release 1.0): SIGNOFF PASS.** One uninterrupted `make signoff THREADS=8 RUN_NAME=run15` from a clean checkout of commit d352462 with an empty build folder (20,329 s, 5 h 39 min; record runs/route_run15.rst). Its verdict was SIGNOFF PASS: 28 checks passed, six not applicable (frozen, antenna, rebuilt, levels, faults, record), nothing in the pending list failed under it. The transition repair ran its three passes (12, 2 and then 0 pins over the cap on the extracted wires), and the electrical check passed at every corner; setup +0.9 ps at SS_aged (the flow's own report read +5.1 ps: its port budgets take another reference register than the sign-off's, see runs/eco_correlation.rst, not yet fixed in the flow), hold +5.0 ps at FF. The own clock wire report failed on the same 6.43 um stretch of clock trunk (in signoff/pending with four variants tried), so `make signoff` exited with an error; every other own check passed. Run 14 (commit ad39caf) left 2 pins over the cap. The table below gives run 15's figures where it names run 15, and the release run's elsewhere.
+**Release 1.1 is signed off.** It is declared on the commit that brings this section, and every figure of the
+target table below comes from one run, run 15: one uninterrupted `make signoff THREADS=8 RUN_NAME=run15` from a
+clean checkout of commit d352462 with an empty build folder, started at 07:22 UTC and ended at 13:01 UTC on
+2026-12-24 (20,329 s). The commits after d352462 change only documents, run records, the pending list and
+runs/signoff.csv, so the release commit builds the same block. The run built the flow to GDS and the hand-off
+views, ran every own check and the whole recorded `signoff run` in both modes (`func`, `shift`) at SS_aged, TT
+and FF. Its verdict was SIGNOFF PASS (28 passed, six with nothing to judge: frozen, antenna, rebuilt, levels,
+faults, record). `signoff run --release` on the same build folder, with the release bars and the record check,
+gave SIGNOFF PASS (29 passed, the lock comparison and the record check among them; not applicable: frozen,
+antenna, rebuilt, levels, faults), in 3,145 s from 20:53 UTC on 2026-12-24. The release record is
+runs/release_1_1.rst, with the hand-off manifest of the run in runs/release_1_1_manifest.txt.
+
+Three items stay open. None of them is a sign-off check:
+
+- The own clock wire report fails on one 6.43 um stretch of clock trunk on M5 (93.9% of the trunk wire on M6 and
+  M7), the drop to a leaf buffer's input under a VDD strap of an M7 pair. It stands in signoff/pending with its
+  figure and the four variants tried in runs 9 to 15. Because an own check failed, `make signoff` exits with an
+  error.
+- The flow's port budgets take another reference register than the sign-off's (Tag Enforcer Design Review, L11),
+  so the flow read the worst input path at +5.1 ps where the sign-off read +0.9 ps. The sign-off figure is the
+  one that counts, and its margin on that path is thin.
+- A functional fault of the egress RTL, found after run 15 by a new testbench sequence, is in this release. When a denied frame is dropped in the same cycle as its own template is read, the next frame can take
+  its header one cycle early and leave with the denied frame's template in its first beat. The sequence that
+  shows it holds a short frame (12-byte inner frame, template without VLAN tags) in its last header beat by
+  backpressure, with a one-beat denied frame and then a permitted frame on another template behind it. The
+  RTL of release 1.1 fails that sequence (frame 328, beat 0). The fix and the sequence come with the next release,
+  so a chip built on release 1.1 must not rely on frames that follow a denied one-beat frame under backpressure.
+
+Release 1.0 (run "release2", commit c76be4b) was not signed off. Its verdict was SIGNOFF OPEN, with data
+transitions over the 80 ps cap and three register clock pins over the 50 ps clock cap at TT in the pending list.
+The figures of every run, release2 included, are in the run table (runs/runs.rst).
 
 **RTL freeze** is declared at commit b4cd7b7 (Tag Enforcer Design Plan, section 12). Two changes followed it,
 each for a sign-off report named in that section: the binding lookup's match register (one cycle more, first
@@ -37,51 +56,51 @@ beat in cycle 17 of 18) and two constant bits of the parser.
 
 ## Targets and measured results
 
-| target | required | measured | from |
+Every figure in the following table comes from run 15, from its whole `signoff run` ("sign-off") or from the own
+check named.
+
+| target | required | measured in run 15 | from |
 |---|---|---|---|
-| core clock at SS_aged (aged, +7% cell delay) | 0.943 ns (1.06 GHz) | every stage and sign-off at 0.943 ns | all runs |
-| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +0.9 ps (run 14: +5.5 ps; release2: +6.4 ps) | run 15 sign-off |
-| hold slack, every mode and corner | 0 or better | +5.0 ps at FF, +7.9 ps at TT, +11.6 ps at SS_aged | run 15 sign-off |
-| shift mode slack at 100 MHz | 0 or better | setup +5.46 ns, hold +5.0 ps at worst | release2 sign-off |
-| data transition | 80 ps at most | none over at any corner (run 14: 2 pins at SS_aged, worst 80.3 ps; run 10: 276, 83 and 76; release2: 289, 62 and 55) | run 15 sign-off, electrical check passed |
-| clock transition | 50 ps at most | 47.0 ps, worst register clock pin (run 10: 37.8 ps; release2: 77.1 ps on 3 pins) | run 14 sign-off |
-| port registers against their mean clock arrival | 5% of the period (47.2 ps), the sign-off's bar | 25.2 ps (run 13: 24.0 ps; release2: 36.9 ps) | run 14 sign-off |
-| clock skew and insertion | reported | 56.9 ps register skew, 329.4 ps mean insertion at SS_aged (`make clock-skew`; run 14: 58.5 ps; release2: 79.8 ps) | run 15 |
-| clock trunk on M6 and M7 apart from pin access | only M6 and M7 | 93.9% of the trunk wire; one stretch of 6.43 um on M5, open (release2: 79.5%, 70 stretches) | `make clock-wire`, run 15 |
-| routing | no violation | router 0 violations, every net routed (run 13: 10 nets unrouted) | run 15 sign-off |
-| DRC | no class beyond a stock block's | no violation on the 77 windows drawn (of 384) | release2 sign-off |
-| LVS | clean | clean (memories as their LEF pins; run 13: 10 nets open) | run 15 sign-off |
-| static drop | 2% per rail at most | 1.36% (9.52 mV) at worst | run 14 sign-off |
-| power on the workload | reported | 90.6 mW (memories by their stated power) | run 15 sign-off |
-| global route overflow | 0 | 0 | release2 |
-| die area (outline of the freeze) | 37,300 um2 at most | 37,287.5 um2 (233.28 x 159.84 um) | release2 sign-off |
-| final netlist equal to the synthesized one | proved | proved (`equiv`) | release2 sign-off |
-| final netlist against the RTL | proved or run | proved (`rtl`), 31 of 27,156 points on 20,000 random cycles | release2 sign-off |
-| gate-level bench on both netlists | all runs pass | 20 of 20 | release2 sign-off |
-| throughput, shortest frames | 8 cycles a frame at most | 8 (`bench_min_frame_cycles`) | release2 sign-off |
-| throughput, long frames | 1 cycle a beat | 1 (`bench_long_beat_cycles`) | release2 sign-off |
-| latency, first beat | 18 cycles at most | 17 (`bench_first_beat_cycles`) | release2 sign-off |
-| cells | about 50,000 planned, 100,000 at most | 68,658 placed, 50,360 synthesized (43,402 logic cells) | run 15 sign-off |
-| SLVT share | at most 25% of cells | 0.62% placed, 1.13% final | `make vt-share vt-share-final`, release2 |
-| utilization | 52% at floorplan, 75% at most after | 52.0% at floorplan, 59.4% final | `make utilization`, release2 |
-| coverage | 90% lines and branches | lines 100%, branches 99.1% | release2 sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% and 90% (two survivors, runs/verification.rst) | release2 sign-off |
-| scan shift through every chain | all 16 chains | all 16 pass; a broken chain 3 fails as it must | `make scan-sim scan-sim-selftest`, release2 |
-| four-state reset simulation | no control output unknown | none in 600 cycles | `make reset-x`, release2 |
-| hand-off views read back | every view | 12 views; in the run the shift constraints failed on 12 scan outputs behind clock gates (a fault of the check, fixed in 4307a2f, which passes on the release views) | `make handoff-check handoff-check-selftest`, release2 |
+| core clock at SS_aged (aged, +7% cell delay) | 0.943 ns (1.06 GHz) | 0.943 ns at every stage and in sign-off | sign-off |
+| setup slack, `func`, SS_aged, extracted, 5% OCV, 28 ps uncertainty | 0 or better | +0.9 ps (`in_data[50]` to `u_parser.current[50]`); +102.6 ps at TT, +143.9 ps at FF | sign-off |
+| hold slack, every mode and corner | 0 or better | +5.0 ps at FF, +7.9 ps at TT, +11.6 ps at SS_aged | sign-off |
+| shift mode slack at 100 MHz | 0 or better | setup +5.45 ns at SS_aged, hold +5.0 ps at FF | sign-off |
+| data transition | 80 ps at most | no pin over at any corner; worst 78.1 ps at SS_aged | sign-off, electrical |
+| clock transition | 50 ps at most | 46.8 ps at TT, worst register clock pin; no pin over | sign-off, clocks |
+| port registers against their mean clock arrival | 5% of the period (47.2 ps) | 24.2 ps at SS_aged, 0 of 667 registers over | sign-off, clocks |
+| clock skew and insertion | reported | 56.9 ps register skew, 329.4 ps mean insertion at SS_aged | `make clock-skew` |
+| clock trunk on M6 and M7 apart from pin access | only M6 and M7 | 93.9% of the trunk wire; one stretch of 6.43 um on M5, **open** | `make clock-wire` |
+| routing | no violation | 0 router violations, 0 of 69,647 signal nets open | sign-off, routing |
+| DRC | no class beyond a stock block's | no violation on the 77 windows drawn (of 384) | sign-off, drc |
+| LVS | clean | clean (memories as their LEF pins) | sign-off, lvs |
+| static drop | 2% per rail at most | 1.36% (9.53 mV) on VSS, 1.34% (9.38 mV) on VDD | sign-off, ir |
+| power on the workload | reported | 90.6 mW, 67.0 mW of it in the memories (by their stated power) | sign-off, power |
+| global route overflow | 0 | 0 | flow, global route |
+| die area (outline of the freeze) | 37,300 um2 at most | 37,287.5 um2 (233.28 x 159.84 um) | sign-off, goals |
+| final netlist equal to the synthesized one | proved | proved (`equiv`) | sign-off |
+| final netlist against the RTL | proved or run | proved (`rtl`), 31 of 27,156 points on 20,000 random cycles | sign-off |
+| gate-level bench on both netlists | all runs pass | 20 of 20 | sign-off, gatesim |
+| throughput, shortest frames | 8 cycles a frame at most | 8 (`bench_min_frame_cycles`) | sign-off, bench |
+| throughput, long frames | 1 cycle a beat | 1 (`bench_long_beat_cycles`) | sign-off, bench |
+| latency, first beat | 18 cycles at most | 17 (`bench_first_beat_cycles`) | sign-off, bench |
+| cells | about 50,000 planned, 100,000 at most | 68,658 placed, 50,360 synthesized (43,402 logic cells) | sign-off |
+| SLVT share | at most 25% of cells | 0.62% placed, 1.03% final | `make vt-share vt-share-final` |
+| utilization | 52% at floorplan, 75% at most after | 52.0% at floorplan, 59.5% final | `make utilization` |
+| coverage | 90% lines and branches | lines 100%, branches 99.1% | sign-off, coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% and 90% (two survivors, runs/verification.rst) | sign-off, mutants |
+| scan shift through every chain | all 16 chains | all 16 pass; a broken chain 3 fails as it must | `make scan-sim scan-sim-selftest` |
+| four-state reset simulation | no control output unknown | none in 600 cycles | `make reset-x` |
+| hand-off views read back | every view | 12 views pass; each of the six broken views fails | `make handoff-check handoff-check-selftest` |
+
+The placed cell count is over the plan's 50,000, within the limit: repair, hold buffers and the clock tree add
+18,298 cells to the 50,360 of synthesis. The run's main figures are recorded in runs/signoff.csv, and report excerpts in runs/run15_reports.txt.
 
 Closed: specification, reference model, RTL with its self-checking testbench, constraints by mode, grade setup,
-the flow from synthesis through the repair after routing to GDS and the hand-off views with their read-back,
-scan stitched and shifted, the clock tree with the memory clocks, the power grid and its drop, routing without a
-violation and LVS clean (runs 9, 10 and 14), the final netlist proved against the synthesized netlist and against
-the RTL, and the repair stage's timing correlated with the sign-off's (runs/eco_correlation.rst). Closed since
-release 1.0: the clock transition at TT (run 9), and the nets that the transition repair stage left unrouted in
-run 13 (run 14), and the data transitions (run 15: no pin over the cap at any corner). Open: one 6.43 um stretch
-of clock trunk on M5 (runs 9 to 15, in signoff/pending with its figure, cause and four variants tried), and the
-flow's port budget reference register, which differs from the sign-off's (runs/eco_correlation.rst; the flow's
-setup figure on input paths at SS_aged reads 4.2 ps better than the sign-off's, which is the one that counts).
-The run records (runs/route_run8.rst, runs/release_run.rst, runs/route_run9.rst,
-runs/route_run13.rst, runs/route_run14.rst, runs/route_run15.rst) give their causes.
+the flow from synthesis through the transition and timing repairs after routing to GDS, the hand-off views with
+their read-back, scan stitched and shifted, the clock tree with the memory clocks, the power grid and its drop,
+routing and LVS clean, the final netlist proved against the synthesized netlist and against the RTL, and the
+whole sign-off (SIGNOFF PASS in run 15). Open: the clock trunk stretch on M5 and the flow's port budget reference
+register, as said above. The run records in runs/ give the causes and fixes of each run.
 
 Own checks that stand beside `signoff` (each is seen to fail on a bad input in tests/cases or in its make
 target): the floorplan and scan check (scripts/check_floorplan.tcl), the four-state reset simulation
@@ -96,11 +115,8 @@ detailed routes (flow/slew.tcl; seen to fail on run 13's slew database with its 
 `make handoff` writes the views for chip integration from the final database, and doc/integration.rst says how
 they are used. There is one SPEF, not one each for maximum and minimum RC: the kit's extraction rules hold a
 single process corner, and OpenROAD's extraction with a second corner stops with RCX-0222. The one file serves
-both, as it does in sign-off. The release run's views were read back by `make handoff-check`. In the run, the
-read-back failed on the shift constraints, where OpenSTA left 12 scan outputs unconstrained because their chains
-end behind clock gates that it does not pass with scan enable held at 1. The check now counts such ports with the
-other gated endpoints (commit 4307a2f) and passes on the release run's views, and it fails on each of its six
-broken cases (tests/cases/handoff_*.sh).
+both, as it does in sign-off. The release's views are those of run 15 (manifest in runs/release_1_1_manifest.txt),
+and `make handoff-check` read every one of them back in that run.
 
 ## Documents
 
@@ -127,7 +143,7 @@ repository.
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
 | `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in up to three passes (resizing, repeaters kept out of the memories' keep-outs, the changed cells legalized; pass 1 routes the design again in detail, later passes only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
-| `make handoff RUN_NAME=release2` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
+| `make handoff RUN_NAME=NAME` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
 | `make handoff-check` | reads every hand-off view back with its tool (scripts/check_handoff.sh); `make handoff-check-selftest` shows it failing on each broken view of tests/cases/handoff_*.sh |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench cases from the reference model |
 
