@@ -82,14 +82,67 @@ rounds (the legalizer put them back each time). Setup after the tree was -0.2 ps
 Detailed route
 --------------
 
-ROUTE_RESULTS
+Trial 16b routed every net with 0 violations in 2,601 s. The first extraction of the transition repair stage
+read the results in the following table.
+
+=======================================  ================  ================
+Extracted routed wires, SS_aged          Run 15            Trial 16b
+=======================================  ================  ================
+pins over the 80 ps cap                  228               120
+setup WNS                                -40.6 ps          -20.6 ps
+FF hold WNS                              +3.3 ps           +3.5 ps
+=======================================  ================  ================
+
+Of the 120 pins, 57 were already over the cap at the end of the global route, on the long nets that L13 leaves
+to the repair after routing. Repeaters on those nets before routing would take the count to about 60. The goal
+of tens of pins, not hundreds, is therefore not met yet.
+
+The own clock wire report on this routed database (before the repair after routing) no longer finds the M5
+stretch of runs 9 to 15. It finds four others, of 4.30 to 7.18 um on M4, on trunk nets whose driver and a leaf
+buffer stand in the same row a few um apart (``clknet_3_2_0_u_fifo.store[15].u_gate.gated_clk``: 7.18 um from
+the driver at x 138.1 um to the leaf at x 129.2 um, y 30.1 um), with 93.8% of the trunk wire on M6 and M7. The
+report therefore still fails, after this fifth attempt.
+
+PASS1_RESULTS
 
 Transition repair on run 15's routed database
 ---------------------------------------------
 
-SLEW_RESULTS
+Trial 16s ran the new stage on run 15's routed database. Its passes are compared with run 15's in the following
+table (extracted wires after each pass, SS_aged).
+
+======  ====================================  ====================================
+Pass    Run 15: nets routed again, result     Trial 16s: nets routed again, result
+======  ====================================  ====================================
+1       67,698 (all), 12 pins, -8.5 ps        8,216, 11 pins, -6.9 ps
+2       1,123, 2 pins, -8.4 ps                1,816, 7 pins, -13.2 ps
+3       74, 0 pins, -8.4 ps                   467, 0 pins, -38.7 ps
+======  ====================================  ====================================
+
+No pass routed the whole design, and each ended with 0 routing violations and every net wired. The stage still
+took 12,242 s at 4 threads on a shared machine. Each detailed route, whatever the count of nets, spent about
+15 minutes on pin access over the whole die and two full iterations of about 20 minutes each, because the router
+works on every tile in its first iterations (pass 1: 3,939 s). Routing only the changed nets therefore saves
+little time with this router.
+
+The stage left no pin over the cap, but setup fell to -38.7 ps after pass 3, against -8.4 ps in run 15. The worst
+path is the core reset's distribution from ``core_rst_n`` to ``desc_push``, which now carries four repeaters of the
+three passes (``slew1_buffer_135987``, ``slew2_buffer_136051``, ``slew3_buffer_036058``, ``slew1_buffer_335989``),
+each put in for transition alone, behind the global route's ``transition_buffer_1_035967``. The repair after
+routing had no setup check, and the threshold swaps of the next stage were not run on this database. The reset
+tree's long nets need repeaters placed before routing, where the timing repair still sees them.
 
 Not done
 --------
 
-TODO_NOT_DONE
+- No trial ran the fixed egress RTL through the flow; trials 16a and 16b used release 1.1's netlist.
+- Trial 16b's transition repair, the threshold swaps, GDS, the hand-off views and the sign-off were not run in
+  this trial, so neither the sign-off figures nor the spare cells' survival to the final database were checked
+  in a full run, and the flow's final report was not compared with the sign-off on the worst input path.
+- The goals of the flow rework that are not met: no pin over the cap at the end of the global route (71 left),
+  tens of pins at the first extraction (120), and a whole ``make signoff`` within three hours. The stage times of
+  trial 16b from synthesis to the detailed route add up to 8,747 s, against 8,276 s in run 15 (global placement
+  1,733 s, placement 867 s, clock tree 750 s, global route 2,451 s, detailed route 2,601 s, each beside other
+  runs).
+- The own clock wire report still fails (four stretches on M4 in trial 16b's routed database).
+- The repair after routing lost setup on the core reset's tree in trial 16s (-38.7 ps).

@@ -50,9 +50,30 @@ Release 1.0 (run "release2", commit c76be4b) was not signed off. Its verdict was
 transitions over the 80 ps cap and three register clock pins over the 50 ps clock cap at TT in the pending list.
 The figures of every run, release2 included, are in the run table (runs/runs.rst).
 
-**RTL freeze** is declared at commit b4cd7b7 (Tag Enforcer Design Plan, section 12). Two changes followed it,
-each for a sign-off report named in that section: the binding lookup's match register (one cycle more, first
-beat in cycle 17 of 18) and two constant bits of the parser.
+**RTL freeze** is declared at commit b4cd7b7 (Tag Enforcer Design Plan, section 12). Three changes followed it,
+each for a report named in that section: the binding lookup's match register (one cycle more, first beat in
+cycle 17 of 18) and two constant bits of the parser, both in release 1.1, and the egress fix of the template
+flag after release 1.1 (design review T1).
+
+## After release 1.1
+
+The following changes are on main and have not yet been through a whole `make signoff`, so release 1.1 stays
+the signed-off release and the target table keeps run 15's figures. Their trials are recorded in runs/trial16.rst.
+
+| change | design review | figure, and the run that measured it |
+|---|---|---|
+| egress: a frame behind a one-beat denied frame takes its own template; the backpressure run holds that case | T1 | bench, coverage and mutants pass on the fixed RTL (control mutants 19 of 20) |
+| the flow's repair sessions take the port budgets' reference register at the slow corner, as the sign-off does | L11 | +0.88 ps on run 15's final database in an analysis session, against the sign-off's +0.86 ps |
+| global route: a target 14% lower beside and between the memories, no buffer behind a largest buffer | L12, L13 | end of global route -3.9 ps, 71 pins over the cap (run 15: -28.7 ps, 103), trial 16b |
+| clock buffers and gates moved off the M7 strap pairs after the tree | L14 | the M5 stretch of runs 9 to 15 gone on trial 16b's routed database, four others of 4.30 to 7.18 um on M4 found there, so the report still fails |
+| spare cells: 85 clusters of 9 cells, every logic cell within about 20 um | | 765 cells, farthest logic cell 19.9 um, on run 15's global placement |
+| every pass of the transition repair after routing routes again only the changed cells' nets and their neighbours' | | on run 15's routed database (trial 16s): 8,216, 1,816 and 467 nets routed again, 0 pins over the cap after pass 3, but setup -38.7 ps (run 15: -8.4 ps), lost on the core reset's tree |
+| the surviving fragment read mutant's argument is checked by two bound assertions, seen to fail by `make bench-assert-selftest` | | assertions run in the coverage and mutants checks |
+
+Still open for release 1.2: pins over the cap at the end of the global route (long nets behind a largest buffer
+need repeaters before routing), tens of pins over the cap at the first extraction (trial 16b: 120, run 15: 228),
+the setup that the repair after routing loses on the core reset's tree, the own clock wire report, the time of a
+whole `make signoff` (run 15: 5 h 39 min, against three hours as the goal), and the whole run itself.
 
 ## Targets and measured results
 
@@ -107,7 +128,8 @@ target): the floorplan and scan check (scripts/check_floorplan.tcl), the four-st
 (scripts/check_reset_x.sh), the SLVT share (scripts/check_vt_share.py), the drop estimate (flow/drop.tcl),
 utilization at each stage (scripts/check_utilization.py), the scan shift simulation (scripts/scan_shift_sim.py),
 clock wire length by layer (scripts/clock_wire_report.py), the skew report (scripts/clock_skew_report.tcl) and the
-hand-off read-back (scripts/check_handoff.sh), and the slew stage's check that every net has a wire after its
+hand-off read-back (scripts/check_handoff.sh), the bound lookup control assertions (tb/lookup_control_checks.sv,
+seen to fail by `make bench-assert-selftest`), and the slew stage's check that every net has a wire after its
 detailed routes (flow/slew.tcl; seen to fail on run 13's slew database with its ten open nets).
 
 ## Hand-off
@@ -141,7 +163,7 @@ repository.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 42 min 34 s from a clean clone of commit 2e60940 with an empty HOME, alongside a flow run (16 steps passed; 20 min 1 s alone from commit ca8e4c7) |
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
-| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in up to three passes (resizing, repeaters kept out of the memories' keep-outs, the changed cells legalized; pass 1 routes the design again in detail, later passes only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
+| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in up to three passes (resizing, repeaters kept out of the memories' keep-outs, the changed cells legalized; each pass routes again only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
 | `make handoff RUN_NAME=NAME` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
 | `make handoff-check` | reads every hand-off view back with its tool (scripts/check_handoff.sh); `make handoff-check-selftest` shows it failing on each broken view of tests/cases/handoff_*.sh |
