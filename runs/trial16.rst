@@ -103,7 +103,10 @@ buffer stand in the same row a few um apart (``clknet_3_2_0_u_fifo.store[15].u_g
 the driver at x 138.1 um to the leaf at x 129.2 um, y 30.1 um), with 93.8% of the trunk wire on M6 and M7. The
 report therefore still fails, after this fifth attempt.
 
-PASS1_RESULTS
+The transition repair's pass 1 on trial 16b changed 284 cells and routed 6,670 nets again. Its first route
+stopped at the end on a pin without an access point (``u_egress.header[216]``), and the second, with that cell's
+nets added, ended clean, so the pass's routes took 4,048 s. The extraction after it found 9 pins over the cap,
+setup -21.4 ps and FF hold +1.4 ps. The trial was stopped in pass 2, at the end of the session.
 
 Transition repair on run 15's routed database
 ---------------------------------------------
