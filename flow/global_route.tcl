@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repeaters.tcl]
 # The stage runs in four sessions (GROUTE_STEP 1 to 4), each from the
 # database the one before saved, because repair_timing, and any resizing
 # after a new global route, stopped with EST-0104 (inconsistent parasitics
@@ -56,15 +57,13 @@ if {$step == 1} {
 # Transition repair by upsizing
 # ---------------------------------------------------------------------------
 # On global-route parasitics, after the timing repair, each driver of a pin
-# over the cap less 10% takes the next drive strength of its own kind and
-# flavour. Buffering at this point, even on global-route parasitics, undid
-# the timing repair (run 8 trials: -434.5 ps after 2,656 buffers), and the
-# nets that exceed the cap once routed are mostly short nets with weak
-# drivers whose routes detour (run 7: 446 of 498 nets had a fanout under 4).
-# Beside and between the memories the extracted wires carry about 1.2 times
-# the capacitance per um that the global-route estimate gives (1.04 in open
-# rows), and over half the pins that routing took over the cap in run 15 had
-# their driver there, so such drivers are held to a target 14% lower.
+# over its target takes the next drive strength of its own kind and flavour.
+# Buffering at this point, even on global-route parasitics, undid the timing
+# repair (run 8 trials: -434.5 ps after 2,656 buffers), and the nets that
+# exceed the cap once routed are mostly short nets with weak drivers whose
+# routes detour (run 7: 446 of 498 nets had a fanout under 4). Drivers beside
+# and between the memories (within 15 um of one) are held to a lower target
+# than those in open rows (below).
 set memory_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -82,9 +81,24 @@ proc beside_memory {inst} {
     return 0
 }
 
-proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
-    global reports
-    set channel_limit [expr {0.86 * $limit}]
+# The targets follow the ratio of the extracted transition to the global
+# route's estimate, driver by driver, on trial 16b's final global route
+# (drivers over 40 ps on the estimate): in open rows a median of 0.96, 1.18
+# at the 99th percentile and 1.35 at most; beside and between the memories,
+# where the channels' wires run at close spacing and their coupling
+# capacitance doubled a 45 um net's (7.9 to 16.3 fF), a median of 1.00, 1.39
+# at the 99th percentile and 2.13 at most. 58 of the 73 drivers that the
+# extraction found over the cap stood there, 16 of them under the 62 ps
+# target of release 1.1's flow.
+set open_target    [expr {$grade(data_slew_ps) / 1.2}]
+set channel_target [expr {$grade(data_slew_ps) / 1.4}]
+proc over_target {inst slew} {
+    expr {$slew > $::open_target || [beside_memory [sta::sta_to_db_inst $inst]]}
+}
+proc upsize_for_transition {rounds} {
+    global reports open_target channel_target
+    set limit [format %.1f $open_target]
+    set channel_limit [format %.1f $channel_target]
     for {set round 0} {$round < $rounds} {incr round} {
         set_max_transition $channel_limit [current_design]
         sta::redirect_file_begin $reports/transition_round$round.txt
@@ -101,39 +115,98 @@ proc upsize_for_transition {limit rounds {buffer_stuck 0}} {
             if {$net eq ""} continue
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set inst [get_cells -of_objects $driver]
-                set name [get_full_name $inst]
-                if {$slew <= $limit && ![beside_memory [sta::sta_to_db_inst $inst]]} continue
-                dict set drivers $name [list [get_property $inst ref_name] [get_full_name $net]]
+                if {![over_target $inst $slew]} continue
+                dict set drivers [get_full_name $inst] [get_property $inst ref_name]
             }
         }
         close $file
         set resized 0
         set stuck 0
-        set buffered 0
-        dict for {name driver} $drivers {
-            lassign $driver master net
+        dict for {name master} $drivers {
             set bigger [next_size $master]
             if {[string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clkload)} $name]} continue
-            # A buffer behind a buffer at its largest size took over its net
-            # from a stronger driver and added a stage on the worst paths of
-            # run 15 (core_rst_n: 96 to 161 ps), so such nets wait for the
-            # repeaters of the repair after routing.
             if {$bigger ne ""} {
                 replace_cell $name $bigger
                 incr resized
-            } elseif {$buffer_stuck && ![regexp {^(BUF|INV|HB)} $master]} {
-                # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
-                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [string map {[ \\[ ] \\]} $net] \
-                    -buffer_name transition_buffer_${round}_$buffered -net_name transition_net_${round}_$buffered
-                incr buffered
             } else {
                 incr stuck
             }
         }
         estimate_parasitics -global_routing
-        puts "transition round $round: [dict size $drivers] drivers over $limit ps ($channel_limit ps beside the memories), $resized upsized, $buffered buffered, $stuck without a larger size"
-        if {!$resized && !$buffered} break
+        puts "transition round $round: [dict size $drivers] drivers over $limit ps ($channel_limit ps beside the memories), $resized upsized, $stuck without a larger size"
+        if {!$resized} break
     }
+}
+
+# What upsizing leaves over the target gets repeaters or a buffer ahead of
+# the last timing repair, which then sees them (repeaters.tcl). In trial 16b
+# the global route ended with 71 pins over the cap, mostly on long nets whose
+# driver is a buffer at its largest size (BUFx24 over 113 um with 10 loads,
+# 209.7 ps), and 57 of them were still over the cap on the extracted wires.
+# A buffer beside a buffer at its largest size is not put in (design review
+# L13): such a net gets repeaters only where its loads lie far.
+proc repeaters_for_transition {prefix {open ""} {channel ""}} {
+    global reports open_target channel_target
+    if {$open eq ""} { set open $open_target }
+    if {$channel eq ""} { set channel $channel_target }
+    set limit [format %.1f $open]
+    set channel_limit [format %.1f $channel]
+    set saved [list $open_target $channel_target]
+    lassign [list $open $channel] open_target channel_target
+    set_max_transition $channel_limit [current_design]
+    sta::redirect_file_begin $reports/transition_left.txt
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set_max_transition $::grade(data_slew_ps) [current_design]
+    set left [nets_over $reports/transition_left.txt $channel_limit over_target]
+    lassign $saved open_target channel_target
+    if {![dict size $left]} {
+        puts "transition repeaters: no net over $limit ps ($channel_limit ps beside the memories)"
+        return 0
+    }
+    # On global-route parasitics the inserter stopped with EST-0104 at its
+    # first buffer with load pins and a location; the next step routes again.
+    estimate_parasitics -placement
+    lassign [insert_repeaters $left $prefix BUFx4_ASAP7_75t_L] inserted repeaters
+    puts "transition repeaters: [dict size $left] nets over $limit ps ($channel_limit ps beside the memories), [llength $inserted] buffers, $repeaters of them repeaters at a long net's midpoint"
+    return [llength $inserted]
+}
+
+# A clock buffer whose own net is over the cap takes the next size once,
+# ahead of the last timing repair (trial 16b: a 121 um branch net with nine
+# leaf buffers, 92.7 ps at global route and 83.0 ps extracted).
+proc upsize_clock_buffers {} {
+    global reports
+    sta::redirect_file_begin $reports/transition_clock.txt
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set drivers [dict create]
+    set file [open $reports/transition_clock.txt]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set name [get_full_name $inst]
+            set master [get_property $inst ref_name]
+            if {[regexp {^(clkbuf|delaybuf)} $name] && [string match BUF* $master]} {
+                dict set drivers $name $master
+            }
+        }
+    }
+    close $file
+    set resized 0
+    dict for {name master} $drivers {
+        set bigger [next_size $master]
+        if {$bigger eq ""} continue
+        replace_cell $name $bigger
+        incr resized
+    }
+    estimate_parasitics -global_routing
+    puts "transition clock buffers: [dict size $drivers] over the cap, $resized upsized"
 }
 
 # ---------------------------------------------------------------------------
@@ -155,7 +228,7 @@ proc next_step {step database} {
         puts [exec tail -30 $log]
         error "global route step $step failed: see $log"
     }
-    puts [exec grep -E "^(stage|setup WNS|hold WNS|cells|utilization|transition round|global route after|clock nets above)" $log]
+    puts [exec grep -E "^(stage|setup WNS|hold WNS|cells|utilization|transition|global route after|clock nets above)" $log]
     exit
 }
 
@@ -172,7 +245,7 @@ if {$repair && $step == 1} {
     # extracted wires (run 7), so the margin covers that loss.
     repair_timing -hold -hold_margin 10 -max_utilization 80
     elapsed "timing repair"
-    upsize_for_transition 72 3
+    upsize_for_transition 3
     detailed_placement -max_displacement {27 54}
     elapsed "transition repair"
     next_step 2 global_route_upsized
@@ -195,8 +268,10 @@ if {$step == 2} {
 }
 
 # The second repair and the new routes leave a few hundred pins over the cap
-# (289 in run 8). Their drivers are upsized once more, a driver with no larger
-# size gets a buffer, and the design is routed again.
+# (289 in run 8). Their drivers are upsized in up to four rounds, clock
+# buffers over the cap take the next size, and what is still over its target
+# gets repeaters or a buffer (trial 17a: 1,368 drivers over their targets,
+# 258 buffers, 198 of them repeaters). The next step repairs timing with them.
 if {$step == 3} {
     global_route {*}$congestion
     estimate_parasitics -global_routing
@@ -204,7 +279,9 @@ if {$step == 3} {
     # Without a repair_timing call ahead of it in the session, the first
     # resize after a new global route stopped with EST-0104.
     repair_timing -setup -setup_margin 5 -max_utilization 80 -skip_buffer_removal -skip_size_down
-    upsize_for_transition 72 2 1
+    upsize_for_transition 4
+    upsize_clock_buffers
+    repeaters_for_transition transition
     detailed_placement -max_displacement {27 54}
     check_placement
     elapsed "transition repair"
@@ -213,13 +290,20 @@ if {$step == 3} {
 
 # The buffers of the last step sit on some critical nets (run 8: setup +5.2
 # to -63.1 ps), so setup and hold are repaired once more before the final
-# global route.
+# global route. The repair's own buffers and resizes leave some drivers over
+# their target, which take larger sizes in two rounds. A net still over the
+# cap itself then gets repeaters or a buffer, with no timing repair after
+# them. Looping this step until no net was over its target did not converge
+# (trial 17b: three rounds left setup at -27.0 ps and 34 pins over the cap,
+# against -7.5 ps and 15 pins after one).
 if {$step == 4} {
     global_route {*}$congestion
     estimate_parasitics -global_routing
     report_stage global_route_buffered
     repair_timing -setup -max_utilization 80 -skip_buffer_removal -skip_size_down
     repair_timing -hold -hold_margin 10 -max_utilization 80
+    upsize_for_transition 2
+    repeaters_for_transition transition_final $grade(data_slew_ps) $grade(data_slew_ps)
     detailed_placement -max_displacement {27 54}
     check_placement
     elapsed "repair after buffering"

@@ -22,6 +22,7 @@
 # The stage writes slew.odb and the guides of its nets (slew.guide).
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repeaters.tcl]
 set mode  [expr {[info exists env(SLEW_MODE)] ? $env(SLEW_MODE) : "stage"}]
 set input [expr {[info exists env(SLEW_INPUT)] ? $env(SLEW_INPUT) : "route"}]
 load_built_stage $input
@@ -342,177 +343,20 @@ restore_parasitics
 puts "pass $pass clock buffers over the cap: [dict size $clock_drivers], $clock_resized resized,\
     [sta::max_slew_violation_count] pins over the cap"
 
-proc db_inst {name} {
-    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-        set inst [$::block findInst $candidate]
-        if {$inst ne "NULL"} { return $inst }
-    }
-    error "no instance $name in the database"
-}
 set stuck {}
 dict for {name master} $stuck_drivers {
     if {[[db_inst $name] getMaster] eq [[ord::get_db] findMaster $master]} { lappend stuck [list $name $master] }
 }
 puts "pass $pass drivers with no larger size: [llength $stuck] [join $stuck {, }]"
 
-# What the resizing leaves has one of two causes. A net whose loads lie far
-# from the driver (over 30 um) is limited by its wire, and a larger driver
-# does not help: a repeater at the midpoint between the driver and those
-# loads' centre takes them over (run 9: nets of 100 to 160 um with 9 to 19
-# loads, up to 228 ps), or 20 um from a driver that is not a buffer. A gate or register at its largest size (2-input
-# and-or gates end at x2) that drives a shorter net gets a buffer beside its
-# output that takes over the net. A buffer at its largest size on a short
-# net is left.
+# What the resizing leaves gets repeaters or a buffer (repeaters.tcl).
 set_max_transition $limit [current_design]
 sta::redirect_file_begin $reports/slew${pass}_left.txt
 report_check_types -max_slew -violators
 sta::redirect_file_end
 set_max_transition $grade(data_slew_ps) [current_design]
-set left [dict create]
-set file [open $reports/slew${pass}_left.txt]
-while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
-    if {$cap != $limit} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} { set pin [get_pins -quiet $name] }
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    dict lappend left [get_full_name $net] $pin
-}
-close $file
-proc centre {points} {
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        incr sum_x [lindex $point 1]
-        incr sum_y [lindex $point 2]
-    }
-    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
-}
-proc spread {points} {
-    set xs {}
-    set ys {}
-    foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-# Rows stop 3.24 um east and west of every macro and 2.16 um north and south
-# of it (Tag Enforcer Design Plan, section 7). A repeater asked for there is
-# moved by legalization to the nearest free row, which for a net across a
-# row of macros is the far side. In run 13 the three gates left over the cap
-# (AO221x2, OA22x2) stand in the channels beside the binding, policy and
-# template memories, and their repeaters landed 35 to 42 um away, past the
-# memories; with the 20 um rule on run 13's routed database, one of them
-# landed at the same place. A repeater that would stand in a keep-out is
-# moved back along its line towards the driver, one site at a time, until it
-# stands clear of every keep-out.
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set repeater_width  [$repeater_master getWidth]
-set repeater_height [$repeater_master getHeight]
-set keepouts {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - 3240}] [expr {[$box yMin] - 2160}] \
-        [expr {[$box xMax] + 3240}] [expr {[$box yMax] + 2160}]]
-}
-proc in_keepout {x y} {
-    foreach box $::keepouts {
-        lassign $box x0 y0 x1 y1
-        if {$x < $x1 && $x + $::repeater_width > $x0 && $y < $y1 && $y + $::repeater_height > $y0} { return 1 }
-    }
-    return 0
-}
-proc clear_of_macros {dx dy x y} {
-    set steps [expr {max(1, int(max(abs($x - $dx), abs($y - $dy)) / 54))}]
-    for {set step 0} {$step <= $steps} {incr step} {
-        set px [expr {round($x + ($dx - $x) * double($step) / $steps)}]
-        set py [expr {round($y + ($dy - $y) * double($step) / $steps)}]
-        if {![in_keepout $px $py]} {
-            if {$step} {
-                puts [format "repeater moved from (%.2f, %.2f) to (%.2f, %.2f) um, clear of the memories" \
-                    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
-            }
-            return [list $px $py]
-        }
-    }
-    puts [format "repeater at its driver (%.2f, %.2f) um, clear of the memories" \
-        [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
-    return [list $dx $dy]
-}
-set inserted {}
-set repeaters 0
-dict for {net_name loads} $left {
-    set net [get_nets $net_name]
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} continue
-    set driver_inst [get_cells -of_objects $driver]
-    set driver_name [get_full_name $driver_inst]
-    set master [get_property $driver_inst ref_name]
-    if {[string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clkload)} $driver_name]} continue
-    set db_driver [db_inst $driver_name]
-    set box [$db_driver getBBox]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set points {}
-    foreach pin $loads {
-        set box [[db_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-        lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    lassign [centre $points] cx cy
-    if {abs($cx - $dx) + abs($cy - $dy) > 30000} {
-        # Loads spread over more than 40 um (half perimeter) are split in two
-        # along their longer side, each half with its own repeater: one
-        # repeater at the midpoint of a 10-load net spread over 88 um still
-        # saw 103 ps (run 10 trial).
-        set groups [list $points]
-        if {[llength $points] > 1 && [spread $points] > 40000} {
-            set xs {}
-            set ys {}
-            foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
-            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-            set sorted [lsort -integer -index $axis $points]
-            set half [expr {[llength $sorted] / 2}]
-            set groups [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
-        }
-        foreach group $groups {
-            lassign [centre $group] gx gy
-            # The repeater stands at the midpoint, but no farther than 20 um
-            # from a driver that is not a buffer: a gate at its largest size
-            # (x2) cannot drive half of a long net and the repeater's input.
-            # In run 13 three such gates (AO221x2, OA22x2) drove 35 to 41 um
-            # (8 to 11 fF) and the repeater's 2 fF at 79 to 89 ps; their
-            # slope, about 5 ps a fF over some 25 ps, puts 20 um near 60 ps.
-            set fraction 0.5
-            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
-            if {![string match BUF* $master] && $distance * $fraction > 20000} {
-                set fraction [expr {20000.0 / $distance}]
-            }
-            lassign [clear_of_macros $dx $dy [expr {$dx + $fraction * ($gx - $dx)}] \
-                [expr {$dy + $fraction * ($gy - $dy)}]] x y
-            set x [expr {$x / 1000.0}]
-            set y [expr {$y / 1000.0}]
-            set pins {}
-            foreach point $group { lappend pins [lindex $point 0] }
-            set index [llength $inserted]
-            # Unnamed, the buffer crashed the inserter (signal 11 in makeNewInstName).
-            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-                -buffer_name slew${pass}_buffer_$index -net_name slew${pass}_net_$index
-            lappend inserted slew${pass}_buffer_$index
-            incr repeaters
-        }
-        continue
-    }
-    set index [llength $inserted]
-    if {[next_size $master] eq "" && ![string match BUF* $master]} {
-        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net \
-            -buffer_name slew${pass}_buffer_$index -net_name slew${pass}_net_$index
-    } else {
-        continue
-    }
-    lappend inserted slew${pass}_buffer_$index
-}
+set left [nets_over $reports/slew${pass}_left.txt $limit]
+lassign [insert_repeaters $left slew$pass BUFx6f_ASAP7_75t_L] inserted repeaters
 puts "pass $pass buffers inserted: [llength $inserted], $repeaters of them repeaters at a long net's midpoint"
 elapsed "resizing"
 
