@@ -11,8 +11,8 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L14 are causes that the routed runs 7 to 15 and trial 16 found and that the plan should have
-caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its fix is in the RTL.
+reading of the fixed plan. L1 to L16 are causes that the routed runs 7 to 15 and trials 16 and 17 found and that the plan should
+have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its fix is in the RTL.
 Each finding is given in the following table with its failing case, its severity, the
 fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
 covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
@@ -246,7 +246,7 @@ SS_aged into the macros.
        on the estimate.
      - minor
      - At global route, a driver beside or between the memories (within 15 um of one at its height) is held
-       to a target 14% lower than the rest (62 ps against 72 ps).
+       to a target 14% lower than the rest (62 ps against 72 ps). The targets now follow L15.
      - trial 16
    * - L13
      - At global route, a driver over the cap with no larger size got a BUFx4 beside it that took over its
@@ -255,7 +255,7 @@ SS_aged into the macros.
        -55.5 ps in run 15.
      - minor
      - No buffer goes behind a buffer or inverter at its largest size. Such nets are limited by their wire
-       and wait for the repeaters of the repair after routing. On run 15's database before that step, with
+       and take repeaters along their length (L16). On run 15's database before that step, with
        L12 as well: setup -12.5 ps after the step, against -34.4 ps with the old rules on the same route.
      - trial 16
    * - L14
@@ -267,6 +267,29 @@ SS_aged into the macros.
        pair or within 0.4 um of it is moved sideways off it and legalized again (run 15's tree: 317 moved,
        8 left after six rounds).
      - trial 16, own clock wire report
+   * - L15
+     - The fixed target of L12 did not cover the channels. On trial 16b's final global route and first extraction,
+       the extracted transition over the estimate was 1.39 at the 99th percentile and up to 2.13 for drivers
+       within 15 um of a memory (1.18 and 1.35 in open rows). Wires in the channels run at close spacing: a 45 um
+       net from a BUFx3 repeater carried 7.9 fF on the estimate and 16.3 fF extracted, 11.6 fF of it coupling.
+       58 of the 73 drivers over the cap at the first extraction stood beside or between memories, 16 of them
+       under the 62 ps target.
+     - minor
+     - The global route's targets are the cap over the measured 99th percentile ratio: 66.7 ps in open rows and
+       57.1 ps beside and between the memories. Trial 17a: 51 pins over the cap at the first extraction, setup
+       -13.1 ps (trial 16b: 120 pins, -20.6 ps).
+     - trial 17
+   * - L16
+     - With L13, a net whose driver had no larger size waited for the repeaters of the repair after routing. 57
+       of trial 16b's 120 pins at the first extraction were on such nets, most of them long nets behind a buffer at
+       its largest size (a BUFx24 over 113 um with 10 loads, 213.7 ps).
+     - minor
+     - At global route, what four rounds of upsizing leave over the target gets repeaters at the loads' midpoint
+       (kept clear of the memories' keep-outs) or a buffer beside a gate at its largest size, ahead of the last
+       timing repair, and a net still over the cap after that repair gets them once more (shared with the repair
+       after routing). Trial 17c: 14 pins over the cap at the end of the global route (trial 16b: 71). Nets across
+       a memory can't take a repeater over it, and they keep most of the pins left.
+     - trial 17
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
        one beat and a permitted frame on another template behind it. The denied frame was dropped in the

@@ -145,7 +145,7 @@ proc upsize_for_transition {rounds} {
 # 209.7 ps), and 57 of them were still over the cap on the extracted wires.
 # A buffer beside a buffer at its largest size is not put in (design review
 # L13): such a net gets repeaters only where its loads lie far.
-proc repeaters_for_transition {prefix {open ""} {channel ""}} {
+proc repeaters_for_transition {prefix {open ""} {channel ""} {min_slack ""}} {
     global reports open_target channel_target
     if {$open eq ""} { set open $open_target }
     if {$channel eq ""} { set channel $channel_target }
@@ -160,6 +160,22 @@ proc repeaters_for_transition {prefix {open ""} {channel ""}} {
     set_max_transition $::grade(data_slew_ps) [current_design]
     set left [nets_over $reports/transition_left.txt $channel_limit over_target]
     lassign $saved open_target channel_target
+    # Without a timing repair after them, repeaters are kept off nets whose
+    # driver has less than MIN_SLACK of setup slack; those wait for the repair
+    # after routing, which the threshold swaps follow.
+    set critical 0
+    if {$min_slack ne ""} {
+        dict for {net_name loads} $left {
+            set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+            if {$driver eq ""} continue
+            set slack [get_property $driver slack_max]
+            if {$slack ne "" && $slack < $min_slack} {
+                set left [dict remove $left $net_name]
+                incr critical
+            }
+        }
+        puts "transition repeaters: $critical nets left to the repair after routing, their drivers under $min_slack ps of slack"
+    }
     if {![dict size $left]} {
         puts "transition repeaters: no net over $limit ps ($channel_limit ps beside the memories)"
         return 0
@@ -291,9 +307,13 @@ if {$step == 3} {
 # The buffers of the last step sit on some critical nets (run 8: setup +5.2
 # to -63.1 ps), so setup and hold are repaired once more before the final
 # global route. The repair's own buffers and resizes leave some drivers over
-# their target, which take larger sizes in two rounds. A net still over the
-# cap itself then gets repeaters or a buffer, with no timing repair after
-# them. Looping this step until no net was over its target did not converge
+# their target, which take larger sizes in two rounds, and clock buffers over
+# the cap take the next size (trial 17d ended the stage with 8 pins over the
+# cap on one branch net of the egress header clock). A net still over the cap
+# itself then gets repeaters or a buffer, with no timing repair after them,
+# unless its driver has less than 20 ps of setup slack (trial 17e: such a
+# repeater, on a binding memory's address input across the memory row, made
+# the stage's worst path, -16.0 ps). Looping this step until no net was over its target did not converge
 # (trial 17b: three rounds left setup at -27.0 ps and 34 pins over the cap,
 # against -7.5 ps and 15 pins after one).
 if {$step == 4} {
@@ -303,7 +323,8 @@ if {$step == 4} {
     repair_timing -setup -max_utilization 80 -skip_buffer_removal -skip_size_down
     repair_timing -hold -hold_margin 10 -max_utilization 80
     upsize_for_transition 2
-    repeaters_for_transition transition_final $grade(data_slew_ps) $grade(data_slew_ps)
+    upsize_clock_buffers
+    repeaters_for_transition transition_final $grade(data_slew_ps) $grade(data_slew_ps) 20
     detailed_placement -max_displacement {27 54}
     check_placement
     elapsed "repair after buffering"

@@ -68,8 +68,13 @@ proc spread {points} {
 # template memories, and their repeaters landed 35 to 42 um away, past the
 # memories; with the 20 um rule on run 13's routed database, one of them
 # landed at the same place. A repeater that would stand in a keep-out is
-# moved back along its line towards the driver, one site at a time, until it
-# stands clear of every keep-out.
+# moved along its line, one site at a time, until it stands clear of every
+# keep-out: back towards a driver that is a gate, which cannot drive the way
+# across a memory, and on towards the loads behind a buffer, which drives the
+# way across while the repeater drives the loads. Moved back towards a
+# buffer, the repeaters of trial 17d's global route stood at the near edge
+# of the memory with the crossing still ahead of them, and 6 of the 33 pins
+# left over the cap at the end of that stage were on their nets.
 proc repeater_keepouts {} {
     global repeater_width repeater_height keepouts
     set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -90,11 +95,11 @@ proc in_keepout {x y} {
     }
     return 0
 }
-proc clear_of_macros {dx dy x y} {
-    set steps [expr {max(1, int(max(abs($x - $dx), abs($y - $dy)) / 54))}]
+proc clear_of_macros {tx ty x y} {
+    set steps [expr {max(1, int(max(abs($x - $tx), abs($y - $ty)) / 54))}]
     for {set step 0} {$step <= $steps} {incr step} {
-        set px [expr {round($x + ($dx - $x) * double($step) / $steps)}]
-        set py [expr {round($y + ($dy - $y) * double($step) / $steps)}]
+        set px [expr {round($x + ($tx - $x) * double($step) / $steps)}]
+        set py [expr {round($y + ($ty - $y) * double($step) / $steps)}]
         if {![in_keepout $px $py]} {
             if {$step} {
                 puts [format "repeater moved from (%.2f, %.2f) to (%.2f, %.2f) um, clear of the memories" \
@@ -103,9 +108,9 @@ proc clear_of_macros {dx dy x y} {
             return [list $px $py]
         }
     }
-    puts [format "repeater at its driver (%.2f, %.2f) um, clear of the memories" \
-        [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
-    return [list $dx $dy]
+    puts [format "repeater at (%.2f, %.2f) um, the end of its line" \
+        [expr {$tx / 1000.0}] [expr {$ty / 1000.0}]]
+    return [list $tx $ty]
 }
 # Repeaters for the nets of LEFT (a dict from net name to its load pins over
 # the cap), named PREFIX_buffer_N on nets PREFIX_net_N; a gate at its largest
@@ -162,7 +167,8 @@ proc insert_repeaters {left prefix near_cell} {
                 if {![string match BUF* $master] && $distance * $fraction > 20000} {
                     set fraction [expr {20000.0 / $distance}]
                 }
-                lassign [clear_of_macros $dx $dy [expr {$dx + $fraction * ($gx - $dx)}] \
+                set toward [expr {[string match BUF* $master] ? [list $gx $gy] : [list $dx $dy]}]
+                lassign [clear_of_macros {*}$toward [expr {$dx + $fraction * ($gx - $dx)}] \
                     [expr {$dy + $fraction * ($gy - $dy)}]] x y
                 set x [expr {$x / 1000.0}]
                 set y [expr {$y / 1000.0}]
