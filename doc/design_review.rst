@@ -11,13 +11,13 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L16 are causes that the routed runs 7 to 15 and trials 16 and 17 found and that the plan should
-have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its fix is in the RTL.
-Each finding is given in the following table with its failing case, its severity, the
-fix now in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that
-covers it. A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region
-density, the floorplan drop estimate and the cell count. The first routed run gives hold at FF and setup at
-SS_aged into the macros.
+reading of the fixed plan. L1 to L16 are causes that the routed runs 7 to 15 and trials 16 and 17 found and that
+the plan should have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its
+fix is in the RTL. Each finding is given in the following table with its failing case, its severity, the fix now
+in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that covers it.
+A test is a run of the testbench (``+test=NAME``). The trial netlist run gives placed timing, region density, the
+floorplan drop estimate and the cell count. The first routed run gives hold at FF and setup at SS_aged into the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +285,12 @@ SS_aged into the macros.
        its largest size (a BUFx24 over 113 um with 10 loads, 213.7 ps).
      - minor
      - At global route, what four rounds of upsizing leave over the target gets repeaters at the loads' midpoint
-       (kept clear of the memories' keep-outs) or a buffer beside a gate at its largest size, ahead of the last
-       timing repair, and a net still over the cap after that repair gets them once more (shared with the repair
-       after routing). Trial 17c: 14 pins over the cap at the end of the global route (trial 16b: 71). Nets across
-       a memory can't take a repeater over it, and they keep most of the pins left.
+       or a buffer beside a gate at its largest size, ahead of the last timing repair. After that repair, clock
+       buffers over the cap take the next size, and a net still over the cap gets repeaters once more unless its
+       driver has less than 20 ps of setup slack. A repeater whose midpoint lies over a memory moves towards the
+       loads behind a buffer and back towards the driver behind a gate (shared with the repair after routing).
+       Trial 17f: 21 pins over the cap at the end of the global route, setup -5.2 ps (trial 16b: 71, -3.9 ps).
+       Nets across a memory and repeater chains along the channels keep most of the pins left.
      - trial 17
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
