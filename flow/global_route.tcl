@@ -105,21 +105,7 @@ proc upsize_for_transition {rounds} {
         report_check_types -max_slew -violators
         sta::redirect_file_end
         set_max_transition $::grade(data_slew_ps) [current_design]
-        set drivers [dict create]
-        set file [open $reports/transition_round$round.txt]
-        while {[gets $file line] >= 0} {
-            if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-            if {$pin eq ""} continue
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} continue
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                set inst [get_cells -of_objects $driver]
-                if {![over_target $inst $slew]} continue
-                dict set drivers [get_full_name $inst] [get_property $inst ref_name]
-            }
-        }
-        close $file
+        set drivers [drivers_over $reports/transition_round$round.txt over_target]
         set resized 0
         set stuck 0
         dict for {name master} $drivers {
@@ -196,31 +182,8 @@ proc upsize_clock_buffers {} {
     sta::redirect_file_begin $reports/transition_clock.txt
     report_check_types -max_slew -violators
     sta::redirect_file_end
-    set drivers [dict create]
-    set file [open $reports/transition_clock.txt]
-    while {[gets $file line] >= 0} {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [get_cells -of_objects $driver]
-            set name [get_full_name $inst]
-            set master [get_property $inst ref_name]
-            if {[regexp {^(clkbuf|delaybuf)} $name] && [string match BUF* $master]} {
-                dict set drivers $name $master
-            }
-        }
-    }
-    close $file
-    set resized 0
-    dict for {name master} $drivers {
-        set bigger [next_size $master]
-        if {$bigger eq ""} continue
-        replace_cell $name $bigger
-        incr resized
-    }
+    set drivers [drivers_over $reports/transition_clock.txt clock_buffer]
+    set resized [upsize_clock_drivers $drivers]
     estimate_parasitics -global_routing
     puts "transition clock buffers: [dict size $drivers] over the cap, $resized upsized"
 }

@@ -45,6 +45,49 @@ proc nets_over {report limit {keep ""}} {
     return $left
 }
 
+# The drivers of the nets whose pins a 'report_check_types -max_slew
+# -violators' report lists, as a dict from instance name to master. KEEP, if
+# given, is called with the driver instance and the pin's transition and
+# rejects a driver by returning 0. With LIMIT, only pins reported against that
+# limit count (clock pins have a limit of their own).
+proc drivers_over {report {keep ""} {limit ""}} {
+    set drivers [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap slew]} continue
+        if {$limit ne "" && $cap != $limit} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} { set pin [get_pins -quiet $name] }
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            if {$keep ne "" && ![{*}$keep $inst $slew]} continue
+            dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+        }
+    }
+    close $file
+    return $drivers
+}
+
+# A buffer of the clock tree (its name from the tree builder, a BUF master).
+proc clock_buffer {inst slew} {
+    expr {[regexp {^(clkbuf|delaybuf)} [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]]}
+}
+
+# Each clock buffer of DRIVERS takes the next size once; returns the count.
+proc upsize_clock_drivers {drivers} {
+    set resized 0
+    dict for {name master} $drivers {
+        set bigger [next_size $master]
+        if {$bigger eq ""} continue
+        replace_cell $name $bigger
+        incr resized
+    }
+    return $resized
+}
+
 proc centre {points} {
     set sum_x 0
     set sum_y 0

@@ -273,23 +273,8 @@ for {set round 0} {$round < 4} {incr round} {
     report_check_types -max_slew -violators
     sta::redirect_file_end
     set_max_transition $grade(data_slew_ps) [current_design]
-    set drivers [dict create]
-    set file [open $reports/slew${pass}_round$round.txt]
-    while {[gets $file line] >= 0} {
-        if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
-        # Clock pins are judged apart, below.
-        if {$cap != $limit} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} { set pin [get_pins -quiet $name] }
-        if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [get_cells -of_objects $driver]
-            dict set drivers [get_full_name $inst] [get_property $inst ref_name]
-        }
-    }
-    close $file
+    # Clock pins are judged apart, below.
+    set drivers [drivers_over $reports/slew${pass}_round$round.txt "" $limit]
     set resized 0
     dict for {name master} $drivers {
         if {[string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clkload)} $name]} continue
@@ -313,32 +298,8 @@ for {set round 0} {$round < 4} {incr round} {
 sta::redirect_file_begin $reports/slew${pass}_clock.txt
 report_check_types -max_slew -violators
 sta::redirect_file_end
-set clock_drivers [dict create]
-set file [open $reports/slew${pass}_clock.txt]
-while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name cap]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} { set pin [get_pins -quiet $name] }
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [get_cells -of_objects $driver]
-        set name [get_full_name $inst]
-        set master [get_property $inst ref_name]
-        if {[regexp {^(clkbuf|delaybuf)} $name] && [string match BUF* $master]} {
-            dict set clock_drivers $name $master
-        }
-    }
-}
-close $file
-set clock_resized 0
-dict for {name master} $clock_drivers {
-    set bigger [next_size $master]
-    if {$bigger eq ""} continue
-    replace_cell $name $bigger
-    incr clock_resized
-}
+set clock_drivers [drivers_over $reports/slew${pass}_clock.txt clock_buffer]
+set clock_resized [upsize_clock_drivers $clock_drivers]
 restore_parasitics
 puts "pass $pass clock buffers over the cap: [dict size $clock_drivers], $clock_resized resized,\
     [sta::max_slew_violation_count] pins over the cap"
