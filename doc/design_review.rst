@@ -276,8 +276,8 @@ macros.
        under the 62 ps target.
      - minor
      - The global route's targets are the cap over the measured 99th percentile ratio: 66.7 ps in open rows and
-       57.1 ps beside and between the memories. Trial 17a: 51 pins over the cap at the first extraction, setup
-       -13.1 ps (trial 16b: 120 pins, -20.6 ps).
+       57.1 ps beside and between the memories. First extraction: 51 pins over the cap and setup -13.1 ps in
+       trial 17a, 45 pins and -5.1 ps in trial 17f (trial 16b: 120 pins, -20.6 ps).
      - trial 17
    * - L16
      - With L13, a net whose driver had no larger size waited for the repeaters of the repair after routing. 57

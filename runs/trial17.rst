@@ -106,22 +106,24 @@ end of the global route is not met.
 Detailed route and first extraction
 -----------------------------------
 
-Trial 17a routed every net with 0 violations in 2,588 s. The first extraction of the transition repair stage
-read the figures in the following table (extracted wires, SS_aged for setup and transitions, FF for hold).
+Trial 17a routed every net with 0 violations in 2,588 s, trial 17f in 2,605 s (both at 8 threads), and trial 17d
+in 4,894 s at 4 threads beside two other runs. The first extraction of the transition repair stage read the
+figures in the following table (extracted wires, SS_aged for setup and transitions, FF for hold).
 
-=======================================  ================  ================  ================
-Extracted routed wires                   Run 15            Trial 16b         Trial 17a
-=======================================  ================  ================  ================
-pins over the 80 ps cap                  228               120               51
-setup WNS                                -40.6 ps          -20.6 ps          -13.1 ps
-FF hold WNS                              +3.3 ps           +3.5 ps           +1.5 ps
-=======================================  ================  ================  ================
+==========================  ==========  ==========  ==========  ==========  ==========
+Extracted routed wires      Run 15      Trial 16b   Trial 17a   Trial 17d   Trial 17f
+==========================  ==========  ==========  ==========  ==========  ==========
+pins over the 80 ps cap     228         120         51          45          45
+setup WNS                   -40.6 ps    -20.6 ps    -13.1 ps    -14.9 ps    -5.1 ps
+FF hold WNS                 +3.3 ps     +3.5 ps     +1.5 ps     +1.3 ps     +2.0 ps
+==========================  ==========  ==========  ==========  ==========  ==========
 
-48 of the 51 pins lie on nets of drivers within 15 um of a memory. 39 are on nets of repair_design's long-wire
-and slew buffers (BUFx2 to BUFx10, nets of 26 to 57 um half perimeter), most of them in the channels at x about
-145 to 149 um and 189 to 194 um and in the ingress strip; 11 on nets of gates (OA21x2, OA22x2 and a scan flop at
-their largest size beside the memories, one AO21x1 in open rows); and one is a binding memory address input
-across the memory row, behind a repeater of the global route (97.6 ps). The goal of tens of pins, not hundreds, is met in this trial.
+In trial 17a, 48 of the 51 pins lie on nets of drivers within 15 um of a memory. 39 are on nets of
+repair_design's long-wire and slew buffers (BUFx2 to BUFx10, nets of 26 to 57 um half perimeter), most of them in
+the channels at x about 145 to 149 um and 189 to 194 um and in the ingress strip; 11 on nets of gates (OA21x2,
+OA22x2 and a scan flop at their largest size beside the memories, one AO21x1 in open rows); and one is a binding
+memory address input across the memory row, behind a repeater of the global route (97.6 ps). The goal of tens of
+pins, not hundreds, is met in these trials.
 
 Transition repair after routing
 -------------------------------

@@ -66,7 +66,7 @@ and runs/trial17.rst.
 | egress: a frame behind a one-beat denied frame takes its own template; the backpressure run holds that case | T1 | bench, coverage and mutants pass on the fixed RTL (control mutants 19 of 20) |
 | the flow's repair sessions take the port budgets' reference register at the slow corner, as the sign-off does | L11 | +0.88 ps on run 15's final database in an analysis session, against the sign-off's +0.86 ps |
 | global route: a target 14% lower beside and between the memories, no buffer behind a largest buffer | L12, L13 | end of global route -3.9 ps, 71 pins over the cap (run 15: -28.7 ps, 103), trial 16b |
-| global route: targets from the measured ratio of extracted to estimated transitions (66.7 ps in open rows, 57.1 ps beside and between the memories), repeaters or a buffer for what upsizing leaves, clock buffers over the cap upsized, the last repeaters kept off drivers under 20 ps of slack | L15, L16 | end of global route -5.2 ps, 21 pins over the cap (trial 17f); first extraction 45 to 51 pins, setup -13.1 to -14.9 ps (trials 17a, 17d; trial 16b: 120, -20.6 ps) |
+| global route: targets from the measured ratio of extracted to estimated transitions (66.7 ps in open rows, 57.1 ps beside and between the memories), repeaters or a buffer for what upsizing leaves, clock buffers over the cap upsized, the last repeaters kept off drivers under 20 ps of slack | L15, L16 | end of global route -5.2 ps, 21 pins over the cap (trial 17f); first extraction 45 to 51 pins, setup -5.1 to -14.9 ps (trials 17a, 17d, 17f; trial 16b: 120, -20.6 ps) |
 | the transition repair after routing on a global route of this flow | | one pass, 3,162 nets routed again, 0 pins over the cap, setup -14.4 ps, 3,065 s (run 15: three passes, 7,615 s); threshold swaps then +5.2 ps setup, +5.1 ps FF hold (trial 17a) |
 | clock buffers and gates moved off the M7 strap pairs after the tree | L14 | the M5 stretch of runs 9 to 15 gone on trial 16b's routed database, four others of 4.30 to 7.18 um on M4 found there, so the report still fails |
 | spare cells: 85 clusters of 9 cells, every logic cell within about 20 um | | 765 cells, farthest logic cell 19.9 um, on run 15's global placement |
