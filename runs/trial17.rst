@@ -141,6 +141,11 @@ to +5.1 ps in 607 s (the stage's own extracted view). The worst paths after them
 ``in_data`` to ``u_parser.current`` (+5.2 ps and up), which leave a third of the cycle to the logic between the
 port and its register.
 
+Trial 17d's repair after routing resized 89, 31, 17 and 11 drivers in four rounds and put in 18 buffers, 16 of
+them repeaters (107 cells changed); its detailed route of 2,838 nets was stopped in its first iteration to free
+the machine for other runs. Trial 17f's pass 1 changed 89 cells, 19 of them new buffers (15 repeaters), and routed
+2,751 nets again; its result is given below.
+
 Clock trunk and spare cells
 ---------------------------
 
