@@ -75,7 +75,7 @@ Trial      after step 3         end of the stage     pins over cap   step 4 afte
 =========  ===================  ===================  ==============  =========================================
 16b        -22.3 / +4.5 ps      -3.9 / +8.4 ps       71              nothing
 17a        -30.3 / +3.1 ps      -7.5 / +6.9 ps       15              two rounds of upsizing
-17b        (17a's)              -27.0 / +3.3 ps      34              step 4 three times, repeaters each time
+17b        (17a's)              -27.0 / +3.3 ps      34              step 4 three times, repeaters in two
 17c        (17a's)              -6.4 / +9.0 ps       14              upsizing, 15 repeaters on 16 nets
 17d        -51.5 / +6.4 ps      -10.8 / +3.9 ps      33              upsizing, 20 repeaters on 23 nets
 17e        -25.2 / +3.0 ps      -16.0 / +8.6 ps      17              upsizing, clock buffers, 5 repeaters
@@ -144,7 +144,15 @@ port and its register.
 Trial 17d's repair after routing resized 89, 31, 17 and 11 drivers in four rounds and put in 18 buffers, 16 of
 them repeaters (107 cells changed); its detailed route of 2,838 nets was stopped in its first iteration to free
 the machine for other runs. Trial 17f's pass 1 changed 89 cells, 19 of them new buffers (15 repeaters), and routed
-2,751 nets again; its result is given below.
+2,751 nets again. Its first route stopped in its third iteration on a pin without an access point
+(``reply_data[15]``, a register that the pass had not touched), and the second route was still running when this
+record was written.
+
+The first detailed route of pass 1 stopped so in trials 16b, 17a and 17f alike, each time on a pin of a cell that
+the pass had not changed and whose nets were not routed again (``u_egress.header[216]``, ``src_key[47]``,
+``reply_data[15]``). The stage then routes again with that cell's nets added, which cost 890 s in trial 17a and about 1,450 s in
+trial 17f (beside other runs). This is a weakness of the stage as it stands; widening the set of neighbours whose
+nets are routed again was not tried.
 
 Clock trunk and spare cells
 ---------------------------
@@ -190,3 +198,7 @@ Not done
 - The goals not met: no pin over the cap at the end of the global route (trial 17f: 21), and a whole
   ``make signoff`` within three hours (about 4.5 hours).
 - The own clock wire report still fails (four stretches on M4).
+- Trial 17d's repair after routing was stopped in its detailed route, and the refactoring of the transition
+  collection into flow/repeaters.tcl (after trial 17f's global route) was checked only by comparing the collected
+  drivers with the old code's on trial 17f's final global route, not by a new run of either stage.
+- The first route of every pass after routing stopped on a pin without an access point (above).
