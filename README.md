@@ -76,7 +76,9 @@ and runs/trial17.rst.
 Still open for release 1.2: pins over the cap at the end of the global route (trial 17f: 21, on nets across a
 memory or along the channels), the own clock wire report, the time of a whole `make signoff` (run 15:
 5 h 39 min, against three hours as the goal; trial 17's stage times add up to about 4.5 hours), and the whole run
-itself, from which the release figures must come.
+itself, from which the release figures must come. A weakness of the repair after routing: the first detailed
+route of each pass so far stopped on a pin without an access point of a cell that the pass had not touched, and
+routing again with that cell's nets cost 15 to 25 minutes (trials 16b, 17a, 17f).
 
 ## Targets and measured results
 
