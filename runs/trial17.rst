@@ -145,8 +145,11 @@ Trial 17d's repair after routing resized 89, 31, 17 and 11 drivers in four round
 them repeaters (107 cells changed); its detailed route of 2,838 nets was stopped in its first iteration to free
 the machine for other runs. Trial 17f's pass 1 changed 89 cells, 19 of them new buffers (15 repeaters), and routed
 2,751 nets again. Its first route stopped in its third iteration on a pin without an access point
-(``reply_data[15]``, a register that the pass had not touched), and the second route was still running when this
-record was written.
+(``reply_data[15]``, a register that the pass had not touched), and the second, with that cell's nets added,
+ended with 0 violations; the pass's routes took 2,782 s beside other runs. The extraction after pass 1 found 4 pins
+over the cap, setup -7.0 ps and FF hold -0.9 ps, so the stage went on to pass 2, which was stopped at the end of
+the session. A hold miss after the repair after routing is new in these trials (trial 17a: +1.8 ps). The next stage
+repairs setup and hold by threshold swaps, and whether it closes that miss was not seen.
 
 The first detailed route of pass 1 stopped so in trials 16b, 17a and 17f alike, each time on a pin of a cell that
 the pass had not changed and whose nets were not routed again (``u_egress.header[216]``, ``src_key[47]``,
@@ -198,7 +201,8 @@ Not done
 - The goals not met: no pin over the cap at the end of the global route (trial 17f: 21), and a whole
   ``make signoff`` within three hours (about 4.5 hours).
 - The own clock wire report still fails (four stretches on M4).
-- Trial 17d's repair after routing was stopped in its detailed route, and the refactoring of the transition
+- Trial 17f's repair after routing was stopped in pass 2, with 4 pins over the cap and FF hold at -0.9 ps after
+  pass 1; trial 17d's was stopped in its detailed route, and the refactoring of the transition
   collection into flow/repeaters.tcl (after trial 17f's global route) was checked only by comparing the collected
   drivers with the old code's on trial 17f's final global route, not by a new run of either stage.
 - The first route of every pass after routing stopped on a pin without an access point (above).

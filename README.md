@@ -78,7 +78,8 @@ memory or along the channels), the own clock wire report, the time of a whole `m
 5 h 39 min, against three hours as the goal; trial 17's stage times add up to about 4.5 hours), and the whole run
 itself, from which the release figures must come. A weakness of the repair after routing: the first detailed
 route of each pass so far stopped on a pin without an access point of a cell that the pass had not touched, and
-routing again with that cell's nets cost 15 to 25 minutes (trials 16b, 17a, 17f).
+routing again with that cell's nets cost 15 to 25 minutes (trials 16b, 17a, 17f). In trial 17f one pass left 4 pins over the cap
+and FF hold at -0.9 ps on the extracted wires, and a second pass was needed (stopped at the end of the session).
 
 ## Targets and measured results
 
