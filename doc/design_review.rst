@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L16 are causes that the routed runs 7 to 15 and trials 16 and 17 found and that
+reading of the fixed plan. L1 to L17 are causes that the routed runs 7 to 16 and trials 16 and 17 found and that
 the plan should have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its
 fix is in the RTL. Each finding is given in the following table with its failing case, its severity, the fix now
 in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that covers it.
@@ -292,6 +292,19 @@ macros.
        Trial 17f: 21 pins over the cap at the end of the global route, setup -5.2 ps (trial 16b: 71, -3.9 ps).
        Nets across a memory and repeater chains along the channels keep most of the pins left.
      - trial 17
+   * - L17
+     - The hash fences are exclusive regions, and a repeater joins no fence group. A repeater asked for inside a
+       fence that its driver stands outside was moved by legalization to the nearest free site outside the fence.
+       In run 16 the rows between the source fence and the memory row above it were full, and the repeaters of an
+       AO21x2 at the fence's top edge, asked for 18 um along a net that runs along that edge, landed 36 um away
+       past the fence's west side, next to the loads. The gate drove the whole net (10.2 fF) at 89 ps. Each of the
+       three passes of the repair after routing added such a repeater, and 2 pins stayed over the cap.
+     - serious
+     - Every fence that a driver stands outside is a keep-out of that driver's repeaters, as a memory's is: the
+       repeater moves along its line until it stands clear (back towards a gate, on towards the loads behind a
+       buffer), shared by the global route and the repair after routing. Trial 18 repeats run 16's third pass with
+       this rule.
+     - run 16, trial 18
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
        one beat and a permitted frame on another template behind it. The denied frame was dropped in the

@@ -118,8 +118,18 @@ proc spread {points} {
 # buffer, the repeaters of trial 17d's global route stood at the near edge
 # of the memory with the crossing still ahead of them, and 6 of the 33 pins
 # left over the cap at the end of that stage were on their nets.
+#
+# The hash fences are exclusive regions, and a repeater joins no fence group,
+# so one asked for inside a fence that its driver stands outside is moved by
+# legalization to the nearest free site outside it. In run 16 the rows
+# between the source fence and the memory row above it were full, and the
+# repeater of an AO21x2 at the fence's top edge, asked for 18 um along a
+# net that runs along that edge, landed 36 um away past the fence's west
+# side, next to the loads: the gate drove the whole net (10.2 fF) at 89 ps,
+# and its repeater's input read 91 ps after the third pass. Such a fence is
+# a keep-out of that net's repeater like a memory's.
 proc repeater_keepouts {} {
-    global repeater_width repeater_height keepouts
+    global repeater_width repeater_height keepouts fences
     set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set repeater_width  [$repeater_master getWidth]
     set repeater_height [$repeater_master getHeight]
@@ -130,22 +140,39 @@ proc repeater_keepouts {} {
         lappend keepouts [list [expr {[$box xMin] - 3240}] [expr {[$box yMin] - 2160}] \
             [expr {[$box xMax] + 3240}] [expr {[$box yMax] + 2160}]]
     }
+    set fences {}
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
 }
-proc in_keepout {x y} {
-    foreach box $::keepouts {
+# The fences that a repeater of a driver at (X, Y) must keep out of: every
+# fence that the driver stands outside.
+proc foreign_fences {x y} {
+    set foreign {}
+    foreach box $::fences {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} continue
+        lappend foreign $box
+    }
+    return $foreign
+}
+proc in_keepout {x y {fences {}}} {
+    foreach box [concat $::keepouts $fences] {
         lassign $box x0 y0 x1 y1
         if {$x < $x1 && $x + $::repeater_width > $x0 && $y < $y1 && $y + $::repeater_height > $y0} { return 1 }
     }
     return 0
 }
-proc clear_of_macros {tx ty x y} {
+proc clear_of_macros {tx ty x y {fences {}}} {
     set steps [expr {max(1, int(max(abs($x - $tx), abs($y - $ty)) / 54))}]
     for {set step 0} {$step <= $steps} {incr step} {
         set px [expr {round($x + ($tx - $x) * double($step) / $steps)}]
         set py [expr {round($y + ($ty - $y) * double($step) / $steps)}]
-        if {![in_keepout $px $py]} {
+        if {![in_keepout $px $py $fences]} {
             if {$step} {
-                puts [format "repeater moved from (%.2f, %.2f) to (%.2f, %.2f) um, clear of the memories" \
+                puts [format "repeater moved from (%.2f, %.2f) to (%.2f, %.2f) um, clear of the memories and fences" \
                     [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
             }
             return [list $px $py]
@@ -212,7 +239,7 @@ proc insert_repeaters {left prefix near_cell} {
                 }
                 set toward [expr {[string match BUF* $master] ? [list $gx $gy] : [list $dx $dy]}]
                 lassign [clear_of_macros {*}$toward [expr {$dx + $fraction * ($gx - $dx)}] \
-                    [expr {$dy + $fraction * ($gy - $dy)}]] x y
+                    [expr {$dy + $fraction * ($gy - $dy)}] [foreign_fences $dx $dy]] x y
                 set x [expr {$x / 1000.0}]
                 set y [expr {$y / 1000.0}]
                 set pins {}
