@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L17 are causes that the routed runs 7 to 16 and trials 16 and 17 found and that
+reading of the fixed plan. L1 to L18 are causes that the routed runs 7 to 16 and trials 16 and 17 found and that
 the plan should have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its
 fix is in the RTL. Each finding is given in the following table with its failing case, its severity, the fix now
 in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that covers it.
@@ -305,6 +305,15 @@ macros.
        buffer), shared by the global route and the repair after routing. Trial 18 repeats run 16's third pass with
        this rule.
      - run 16, trial 18
+   * - L18
+     - The floorplan derived the core from the synthesized netlist's area at 52%, in steps of 0.432 um. After the
+       egress fix (T1), synthesis gave 50,627 cells in place of 50,360, and cells and macros came to 18,517 um2,
+       0.9 um2 over what the old core held at 52%, which crossed one step. Run 16's core was one column wider,
+       and its die came to 37,357 um2, over the outline of the freeze (37,300 um2 at most).
+     - serious
+     - The floorplan takes the outline of the freeze as given (228.96 x 155.52 um core, 37,287.5 um2 die) and
+       reports the share that cells and macros fill (52.0% on run 16's netlist).
+     - run 16, sign-off goals
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
        one beat and a permitted frame on another template behind it. The denied frame was dropped in the

@@ -17,13 +17,17 @@ proc um {value} { expr {round($value * $::dbu)} }
 # ---------------------------------------------------------------------------
 # Core size
 # ---------------------------------------------------------------------------
-# Cells and macros fill 52% of a 3:2 core. Heights step by 2.16 um, the
-# common multiple of the row (0.27) and the M4 pitch (0.048), so that a
-# macro flush with the north edge has its pins on track.
-set utilization 0.52
-set aspect      1.5
+# Cells and macros filled 52% of a 3:2 core at the RTL freeze. Heights step
+# by 2.16 um, the common multiple of the row (0.27) and the M4 pitch
+# (0.048), so that a macro flush with the north edge has its pins on track.
+# The outline stays as the freeze set it (228.96 x 155.52 um core, 37,287.5
+# um2 die). Derived again from the netlist after the egress fix, 0.9 um2
+# over what that core held at 52%, the core took one more 0.432 um column,
+# and run 16's die came to 37,357 um2, over the outline's 37,300.
 set step        2.16
 set margin      2.16
+set core_width  228.96
+set core_height 155.52
 
 set cell_area  0.0
 set macro_area 0.0
@@ -36,10 +40,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $step) * $step}]
-set core_width  [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %.1f%% used" $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 set core_left   $margin
 set core_bottom $margin
