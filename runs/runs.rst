@@ -230,3 +230,16 @@ without macros (11,900 um2).
      - 68,658
      - 9,294
      - route_run15
+   * - 16
+     - dfe08ba (flow b539ba0), 32 columns
+     - clean checkout of 0d52903; global route -15.0 with 25 pins over the transition cap; three-pass transition
+       repair (67, 6, 2 and 2 pins over the cap); whole recorded sign-off run (SIGNOFF FAIL, 26
+       passed: 2 pins over the transition cap, die 37,357 um2; own clock wire report failed)
+     - -20.4 extracted after routing; -8.7 after the slew stage; +5.1 after swaps; +5.1 at sign-off
+     - 0.0 at sign-off
+     - +5.1 FF at sign-off
+     - 0
+     - 0
+     - 70,241
+     - 9,460
+     - route_run16

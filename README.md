@@ -57,29 +57,35 @@ flag after release 1.1 (design review T1).
 
 ## After release 1.1
 
-The following changes are on main and have not yet been through a whole `make signoff`, so release 1.1 stays
-the signed-off release and the target table keeps run 15's figures. Their trials are recorded in runs/trial16.rst
+The following changes are on main. Run 16, one uninterrupted `make signoff THREADS=8 RUN_NAME=run16` from a
+clean checkout of commit 0d52903 with an empty build folder (started 08:39 UTC on 2026-12-25), built them all
+into one block, and it missed the release: the repair after routing left 2 pins over the 80 ps transition cap
+on one net (91.3 and 88.9 ps at SS_aged), so the sign-off's electrical check failed in both modes, and its die
+came to 37,357 um2, over the 37,300 um2 of the freeze's outline, so the goals check failed too (SIGNOFF FAIL, 26
+passed; own clock wire report failed). **Release 1.1 stays the signed-off release**, and the target table keeps run 15's figures. The
+cause and its fix, judged by trial 18, are in runs/route_run16.rst; the earlier trials are in runs/trial16.rst
 and runs/trial17.rst.
 
 | change | design review | figure, and the run that measured it |
 |---|---|---|
-| egress: a frame behind a one-beat denied frame takes its own template; the backpressure run holds that case | T1 | bench, coverage and mutants pass on the fixed RTL (control mutants 19 of 20) |
-| the flow's repair sessions take the port budgets' reference register at the slow corner, as the sign-off does | L11 | +0.88 ps on run 15's final database in an analysis session, against the sign-off's +0.86 ps |
-| global route: a target 14% lower beside and between the memories, no buffer behind a largest buffer | L12, L13 | end of global route -3.9 ps, 71 pins over the cap (run 15: -28.7 ps, 103), trial 16b |
-| global route: targets from the measured ratio of extracted to estimated transitions (66.7 ps in open rows, 57.1 ps beside and between the memories), repeaters or a buffer for what upsizing leaves, clock buffers over the cap upsized, the last repeaters kept off drivers under 20 ps of slack | L15, L16 | end of global route -5.2 ps, 21 pins over the cap (trial 17f); first extraction 45 to 51 pins, setup -5.1 to -14.9 ps (trials 17a, 17d, 17f; trial 16b: 120, -20.6 ps) |
-| the transition repair after routing on a global route of this flow | | one pass, 3,162 nets routed again, 0 pins over the cap, setup -14.4 ps, 3,065 s (run 15: three passes, 7,615 s); threshold swaps then +5.2 ps setup, +5.1 ps FF hold (trial 17a) |
-| clock buffers and gates moved off the M7 strap pairs after the tree | L14 | the M5 stretch of runs 9 to 15 gone on trial 16b's routed database, four others of 4.30 to 7.18 um on M4 found there, so the report still fails |
-| spare cells: 85 clusters of 9 cells, every logic cell within about 20 um | | 765 cells, farthest logic cell 19.9 um, on run 15's global placement |
-| every pass of the transition repair after routing routes again only the changed cells' nets and their neighbours' | | on run 15's routed database (trial 16s): 8,216, 1,816 and 467 nets routed again, 0 pins over the cap after pass 3, but setup -38.7 ps (run 15: -8.4 ps), lost on the core reset's tree |
+| egress: a frame behind a one-beat denied frame takes its own template; the backpressure run holds that case | T1 | bench, coverage and mutants pass on the fixed RTL (control mutants 19 of 20); gate-level bench 20 of 20 on run 16's netlists |
+| the flow's repair sessions take the port budgets' reference register at the slow corner, as the sign-off does | L11 | worst setup path `in_data[17]` to `u_parser.current[17]`: +5.14 ps in the flow's final report, +5.1 ps in sign-off (run 16) |
+| global route: targets from the measured ratio of extracted to estimated transitions (66.7 ps in open rows, 57.1 ps beside and between the memories), repeaters or a buffer for what upsizing leaves, clock buffers over the cap upsized, the last repeaters kept off drivers under 20 ps of slack | L12, L13, L15, L16 | end of global route -15.0 ps, 25 pins over the cap; first extraction after the detailed route 67 pins, setup -20.4 ps (run 16; run 15: -28.7 ps and 103 pins, then 228 pins and -40.6 ps) |
+| the transition repair after routing routes again only the changed cells' nets and their neighbours' | | three passes: 3,193, 314 and 127 nets routed again, 6 then 2 and 2 pins over the cap, 6,379 s (run 16; run 15: 7,615 s, its first pass routing all nets) |
+| the floorplan keeps the outline of the freeze (228.96 x 155.52 um core) in place of deriving it from the netlist | L18 | 37,287.5 um2 die, 52.0% used at the floorplan on run 16's netlist (run 16: 37,357 um2) |
+| repeaters keep out of the hash fences that their driver stands outside | L17 | run 16's third pass again (trial 18): 0 pins over the cap, where run 16 left 2 |
+| clock buffers and gates moved off the M7 strap pairs after the tree | L14 | the M5 stretch of runs 9 to 15 gone; two stretches of 6.42 and 7.92 um on M4 in run 16, so the own report still fails |
+| spare cells: 85 clusters of 9 cells, every logic cell within about 20 um | | 765 cells in run 16's final database and hand-off list, farthest logic cell 19.9 um |
 | the surviving fragment read mutant's argument is checked by two bound assertions, seen to fail by `make bench-assert-selftest` | | assertions run in the coverage and mutants checks |
 
-Still open for release 1.2: pins over the cap at the end of the global route (trial 17f: 21, on nets across a
-memory or along the channels), the own clock wire report, the time of a whole `make signoff` (run 15:
-5 h 39 min, against three hours as the goal; trial 17's stage times add up to about 4.5 hours), and the whole run
-itself, from which the release figures must come. A weakness of the repair after routing: the first detailed
-route of each pass so far stopped on a pin without an access point of a cell that the pass had not touched, and
-routing again with that cell's nets cost 15 to 25 minutes (trials 16b, 17a, 17f). In trial 17f one pass left 4 pins over the cap
-and FF hold at -0.9 ps on the extracted wires, and a second pass was needed (stopped at the end of the session).
+Still open for release 1.2: the whole run itself, from which the release figures must come, now with the fence
+rule of L17 (trial 18 repeated only run 16's last pass); the global route's end (run 16: -15.0 ps and 25 pins
+over the cap, against the goal of a few ps and none); the time of a whole `make signoff` (run 16: 5 h 23 min,
+against three hours as the goal; the flow's stages alone took 4 h 38 min, of which the transition repair after
+routing took 1 h 46 min, mostly three detailed routes of 21 to 29 minutes each, whatever the count of nets they
+route again); and the own clock wire report. A weakness of the repair after routing: in trials 16b, 17a and 17f
+the first detailed route of a pass stopped on a pin without an access point of a cell that the pass had not
+touched, and routing again with that cell's nets cost 15 to 25 minutes (not seen in run 16).
 
 ## Targets and measured results
 
