@@ -79,7 +79,7 @@ and runs/trial17.rst.
 | the surviving fragment read mutant's argument is checked by two bound assertions, seen to fail by `make bench-assert-selftest` | | assertions run in the coverage and mutants checks |
 
 Still open for release 1.2: the whole run itself, from which the release figures must come, now with the fence
-rule of L17 (trial 18 repeated only run 16's last pass); the global route's end (run 16: -15.0 ps and 25 pins
+rule of L17 (trial 18 repeated only run 16's last pass) and the outline of L18; the global route's end (run 16: -15.0 ps and 25 pins
 over the cap, against the goal of a few ps and none); the time of a whole `make signoff` (run 16: 5 h 23 min,
 against three hours as the goal; the flow's stages alone took 4 h 38 min, of which the transition repair after
 routing took 1 h 46 min, mostly three detailed routes of 21 to 29 minutes each, whatever the count of nets they
