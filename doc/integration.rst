@@ -178,8 +178,10 @@ Reset alone     Cleared                                     Ports during the res
 ``ref_rst_n``   prescaler and tick toggle                   not affected                  a frame in the first cycle after the
                                                                                           reset ends is handled as usual. The
                                                                                           core sees at most one extra tick,
-                                                                                          and the next tick comes 256
-                                                                                          ``ref_clk`` cycles after the reset
+                                                                                          and the next tick comes 258
+                                                                                          ``ref_clk`` cycles after
+                                                                                          ``ref_rst_n`` rises (two
+                                                                                          synchronizer cycles and 256)
 ==============  ==========================================  ============================  =====================================
 
 The packet buffer must wait for ``in_ready`` rather than count cycles, and the fabric port must discard a frame

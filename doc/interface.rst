@@ -124,7 +124,8 @@ configuration     UDP port 5250                               commands executed 
 malformed         any check of 3.1 fails, a data frame or     dropped and counted
                   first piece with an inner length below 12,
                   a frame that ends before the inner MACs,
-                  or a later piece with no payload
+                  or a later piece with no payload byte, by
+                  its total length or by its end
 ================  ==========================================  ===================================================
 
 A frame with F clear is a data frame whatever its L bit and offset, and its piece sideband is zero.
@@ -137,10 +138,10 @@ MAC}``, 64 bits each. The first MAC byte on the wire is key bits 47:40. Both key
 constant (register ``HASH_CONST``) in GF(2^64) modulo x^64 + x^4 + x^3 + x + 1, where bit i of a key, of the
 constant and of the product is the coefficient of x^i. Product bits 8:0 select the bucket, and bits 63:9 are
 the tag. Because the constant is nonzero, the product identifies the key exactly. One constant serves both
-lookups, so one binding entry gives a client's group in either direction, and an entry never matches another
-client's key. A lookup hits the lowest slot of the bucket whose entry is valid and holds the tag. A miss takes
-the default group of its direction (register ``DEFAULT_GROUP``) and is counted, also when the frame is then
-dropped. A later piece makes no lookup.
+lookups, so one binding entry gives a client's group in either direction, and an entry written for the
+constant in force never matches another client's key. A lookup hits the lowest slot of the bucket whose entry
+is valid and holds the tag. A miss takes the default group of its direction (register ``DEFAULT_GROUP``) and
+is counted, also when the frame is then dropped. A later piece makes no lookup.
 
 The action is the policy nibble of the pair (source group, destination group). Its bits are given in the
 following table.
@@ -202,7 +203,8 @@ Bits     Field     Description
 =======  ========  ==============================================
 
 Software computes each product with the hash constant in force. A change of the hash constant therefore
-needs the binding table to be written again.
+needs the binding table to be written again. Until then, lookups use the new constant against entries written
+for the old one, so bound clients miss and take the default groups.
 
 4.2 Policy matrix
 -----------------
@@ -256,8 +258,8 @@ frame is executed only after its last beat has arrived without ``in_error`` and 
 Otherwise it is discarded and counted, and none of its commands take effect. The packet buffer must pass only
 configuration frames from the control plane.
 
-Each command starts with a header beat, laid out as in the following table. A write to a table is followed by
-its data beats.
+Each command starts with a header beat, laid out as in the following table. Multi-byte command fields are
+big-endian, so byte 8 holds value bits 63:56. A write to a table is followed by its data beats.
 
 =======  ==========  ==================================================================================
 Bytes    Field       Description
@@ -265,7 +267,7 @@ Bytes    Field       Description
 0        opcode      0x00 no operation (one beat), 0x01 write, 0x02 read
 1        target      0x01 binding word, 0x02 policy word, 0x03 template word, 0x04 register
 2, 3     address     binding: bits 9:8 bank, 7:0 row. policy: bit 8 bank, 7:0 row. template: bit 6
-                     bank, 5:0 template. register: register number
+                     bank, 5:0 template. register: bits 15:0 register number
 4 to 7   reserved    written as zero
 8 to 15  value       register write: the 64-bit value. Ignored otherwise
 =======  ==========  ==================================================================================
@@ -327,13 +329,14 @@ error.
 6.1 Core reset
 --------------
 
-``rst_n`` may change at any time, because it passes a synchronizer in the unit, and must stay low for at
-least four cycles of ``clk``. ``in_ready`` and ``out_valid`` fall at most three cycles after ``rst_n`` falls.
-They stay low while the reset lasts and while every table word is cleared to zero after it, so ``in_ready``
-rises between 256 and 264 cycles after ``rst_n`` rises. A core reset clears the tables, the registers, the counters, the age count and its tick
-divider, and every frame in the unit. A frame that is leaving on the egress ends where it stands, without ``out_eop``. After the
-reset the unit drops ingress beats until the next ``in_sop``. The reference domain keeps counting through a
-core reset.
+``rst_n`` may change at any time, because it passes a synchronizer in the unit, and must stay low for at least
+four cycles of ``clk``. ``in_ready`` and ``out_valid`` fall at most three cycles after ``rst_n`` falls. They
+stay low while the reset lasts and while every table word is cleared to zero after it, so ``in_ready`` rises
+between 256 and 264 cycles after ``rst_n`` rises. A core reset clears the tables, the registers, the counters,
+the age count and its tick divider, and every frame in the unit. The divider counts ticks from the end of the
+reset, during the clear as well. A frame that is leaving on the egress ends where it stands, without
+``out_eop``. After the reset the unit drops ingress beats until the next ``in_sop``. The reference domain
+keeps counting through a core reset.
 
 6.2 Reference reset
 -------------------
@@ -346,12 +349,18 @@ see at most one extra tick.
 ---------
 
 The reference domain sends a tick to the core every 256 cycles of ``ref_clk`` (10.24 us at 25 MHz). The core
-advances a 4-bit age count every ``AGING[15:0]`` + 1 ticks, so the reset value gives an age unit of about 1 ms.
-An entry is live while the age count less its stamp, modulo 16, is below the lifetime ``AGING[19:16]``. After
-each advance of the age count, every fragment state entry is read in spare cycles, and each that is no longer
-live is cleared, so that no entry comes back to life when the count wraps. A lifetime of zero makes every later
-piece a fragment miss. A new lifetime applies at once to the entries already stored, and the divider advances
-the age count on the next tick when it is lowered below the ticks already counted.
+advances a 4-bit age count every ``AGING[15:0]`` + 1 ticks, so the reset value gives an age unit of about
+1 ms. An entry is live while the age count less its stamp, modulo 16, is below the lifetime ``AGING[19:16]``.
+After each advance of the age count, every fragment state entry is read in spare cycles, and each that is no
+longer live is cleared, so that no entry comes back to life when the count wraps. A lifetime of zero makes
+every later piece a fragment miss. A new lifetime applies at once to the entries already stored, and the
+divider advances the age count on the next tick when it is lowered below the ticks already counted. The sweep
+reads the entries in rising order, judges each by the lifetime in force in the cycle after its read, and has
+read every entry within 512 cycles of the advance when frames arrive at the full rate. It takes at most three
+cycles an entry (read, judge, clear) and yields one cycle to each fragment state access of a frame. A piece is
+at least four beats long, so at one beat per cycle the frames make at most one access in four cycles. Frames
+held back by a configuration frame can make accesses two cycles apart when they resume, and each access beyond
+one in four cycles adds at most one cycle.
 
 7. Ordering where requests meet
 ===============================
@@ -361,11 +370,11 @@ Requests that can meet on one table, register or port are ordered as in the foll
 ========================================  ====================================================================
 Requests                                  Outcome
 ========================================  ====================================================================
-binding, policy or template table:        A configuration frame's commands start after every earlier frame
-lookups and template reads against        has finished its lookups, template read and egress, and no later
-configuration writes                      frame's key is hashed until they have all completed. A frame
-                                          therefore sees every write of every configuration frame ahead of it
-                                          and none behind it
+tables and registers (``HASH_CONST``,     A configuration frame's commands start after every earlier frame
+``DEFAULT_GROUP``, ``AGING``): lookups,   has finished its lookups, template read and egress, and no later
+template reads and fragment state reads   frame starts its lookups or its fragment state read until they have
+against configuration writes              all completed. A frame therefore sees every table and register write
+                                          of every configuration frame ahead of it and none behind it
 hash constant write against keys          the same rule, so no key is hashed with an old constant after a write
                                           ahead of it
 a write and a read of one word in one     executed in command order, so the read returns the new word
@@ -377,7 +386,8 @@ fragment state: aging sweep against       the sweep uses only cycles without a f
 piece accesses                            entry that a first piece has written since the sweep read it
 clear after reset against any access      no port accepts a transfer during the clear
 counter increment against counter read    a read returns every event of the frames ahead of the configuration
-                                          frame, that frame's own arrival and its commands before the read
+                                          frame, that frame's own arrival and its commands before the read,
+                                          and no event of a frame behind it
 data frames against reply frames on       a reply leaves in its configuration frame's place, and beats of two
 the egress                                frames never interleave
 ========================================  ====================================================================
