@@ -12,7 +12,9 @@
 # routed database before it. An extraction drops the router's patches from
 # the database in memory, so every extraction runs in a session of its own,
 # and each pass reads the routed database afresh. A pass resizes drivers,
-# adds repeaters and buffers, legalizes the changed cells alone, and routes
+# adds repeaters and buffers, splits the nets of buffers at their largest
+# size whose loads lie near them, legalizes the changed cells alone (a new
+# buffer inside a hash fence as a member of its group), and routes
 # again in detail only the changed cells' nets and the nets of the cells
 # beside them, so that the wires judged stay as they were. Should the router
 # stop on a pin without an access point (run 10 trial, beside a moved cell),
@@ -88,7 +90,7 @@ proc check_routed {} {
     }
     puts "every net with two or more pins has a wire"
 }
-set summary {^(extracted|pass [0-9] |legalized|nets with|nets routed|cells beside|resized|no change)}
+set summary {^(extracted|pass [0-9] |legalized|nets with|nets routed|cells beside|resized|no change|split)}
 
 # The figure printed by an extraction session.
 proc extracted_count {name} {
@@ -234,6 +236,90 @@ if {$mode eq "check"} {
 }
 
 # ---------------------------------------------------------------------------
+# Split of a wide net behind a buffer at its largest size
+# ---------------------------------------------------------------------------
+# insert_repeaters (repeaters.tcl) leaves a buffer at its largest size whose
+# loads lie within 30 um of it. Such a net over the cap is limited by its
+# wire, not by its drive: in the destination hash array, a BUFx24 drove ten
+# NAND2 inputs of the multiplier spread across the fence, and its four
+# farthest pins read 83 to 85 ps at the sign-off's typical and fast corners
+# on commit 88be9ad. The net's loads are split in two at the median along
+# the longer side of their spread, and the half whose centre lies farther
+# from the driver gets a BUFx12f, which the driver then drives in place of
+# that half's wire. The buffer stays clear of the memories' keep-outs and of
+# the fences that the driver stands outside, as a repeater does. Returns the
+# new buffers' names, numbered from FIRST.
+proc split_buffer_nets {left prefix first} {
+    if {![info exists ::keepouts]} { repeater_keepouts }
+    set inserted {}
+    dict for {net_name pins} $left {
+        set net [get_nets -quiet $net_name]
+        if {$net eq ""} continue
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        set driver_inst [get_cells -of_objects $driver]
+        set driver_name [get_full_name $driver_inst]
+        set master [get_property $driver_inst ref_name]
+        if {![string match BUF* $master] || [next_size $master] ne ""} continue
+        if {[regexp {^(clkbuf|delaybuf|clkload)} $driver_name]} continue
+        # A net whose pins a repeater took over is done.
+        set moved 0
+        foreach pin $pins {
+            if {[get_full_name [get_nets -of_objects $pin]] ne [get_full_name $net]} { set moved 1 }
+        }
+        if {$moved} continue
+        set box [[db_inst $driver_name] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set points {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set box [[db_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+            lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $points] < 2} continue
+        set xs {}
+        set ys {}
+        foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $points]
+        set half [expr {[llength $sorted] / 2}]
+        set far {}
+        set far_distance -1
+        foreach group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+            lassign [centre $group] gx gy
+            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+            if {$distance > $far_distance} {
+                set far $group
+                set far_distance $distance
+                set far_centre [list $gx $gy]
+            }
+        }
+        # The buffer stands at the midpoint between the driver and that
+        # centre, as a repeater behind a buffer does, so that the driver's
+        # wire to it and its own wire to the loads are about equal.
+        lassign $far_centre gx gy
+        lassign [clear_of_macros $dx $dy [expr {($dx + $gx) / 2}] [expr {($dy + $gy) / 2}] \
+            [foreign_fences $dx $dy]] x y
+        set load_pins {}
+        set slack 1e9
+        foreach point $far {
+            lappend load_pins [lindex $point 0]
+            set slack [expr {min($slack, [get_property [lindex $point 0] slack_max])}]
+        }
+        set index [expr {$first + [llength $inserted]}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load_pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+        puts [format "split: %s (%s), %d of %d loads to a buffer at (%.2f, %.2f) um, their centre %.1f um from the driver, their setup slack %.1f ps before" \
+            $driver_name $master [llength $far] [llength $points] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+            [expr {$far_distance / 1000.0}] $slack]
+        lappend inserted ${prefix}_buffer_$index
+    }
+    return $inserted
+}
+
+# ---------------------------------------------------------------------------
 # Mode apply: one pass of repair on the extracted wires
 # ---------------------------------------------------------------------------
 set pass $env(SLEW_PASS)
@@ -319,25 +405,55 @@ set_max_transition $grade(data_slew_ps) [current_design]
 set left [nets_over $reports/slew${pass}_left.txt $limit]
 lassign [insert_repeaters $left slew$pass BUFx6f_ASAP7_75t_L] inserted repeaters
 puts "pass $pass buffers inserted: [llength $inserted], $repeaters of them repeaters at a long net's midpoint"
+set split [split_buffer_nets $left slew$pass [llength $inserted]]
+lappend inserted {*}$split
+puts "pass $pass nets of a buffer at its largest size split: [llength $split]"
 elapsed "resizing"
 
 # ---------------------------------------------------------------------------
 # Legalization of the changed cells and routing of their nets
 # ---------------------------------------------------------------------------
+# The hash fences are exclusive regions. A new buffer whose driver and loads
+# all belong to one fence's group joins that group, so that legalization
+# keeps it inside the fence beside them, where it was asked for; one outside
+# every group would be moved to the nearest free site outside the fence.
+proc fence_group_of {inst} {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set member [$other getInst]
+            if {$member eq $inst} continue
+            set group [$member getGroup]
+            lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+        }
+        if {[llength [$net getBTerms]]} { lappend groups "" }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne ""} { return [lindex $groups 0] }
+    return ""
+}
 set resized_cells {}
+set joined 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
         # The inserter appends a number to the name that it is given, and puts
         # the buffer in the hierarchy of its loads.
         if {![string match *slew${pass}_buffer_* $name]} { error "instance $name appeared during the repair" }
+        set group [fence_group_of $inst]
+        if {$group ne ""} {
+            [$block findGroup $group] addInst $inst
+            incr joined
+        }
         lappend resized_cells $inst
         dict set status_before $name PLACED
     } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
         lappend resized_cells $inst
     }
 }
-puts "resized: [llength $resized_cells] cells, [llength $inserted] of them new buffers"
+puts "resized: [llength $resized_cells] cells, [llength $inserted] of them new buffers, $joined of those in a fence's group"
 
 if {![llength $resized_cells]} {
     # Nothing to repair: the routed database passes through unchanged.
