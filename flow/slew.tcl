@@ -240,13 +240,11 @@ if {$mode eq "check"} {
 # ---------------------------------------------------------------------------
 # insert_repeaters (repeaters.tcl) leaves a buffer at its largest size whose
 # loads lie within 30 um of it. Such a net over the cap is limited by its
-# wire, not by its drive: in the destination hash array, a BUFx24 drove ten
-# NAND2 inputs of the multiplier spread across the fence, and its four
-# farthest pins read 83 to 85 ps at the sign-off's typical and fast corners
-# on commit 88be9ad. The net's loads are split in two at the median along
-# the longer side of their spread, and the half whose centre lies farther
-# from the driver gets a BUFx12f, which the driver then drives in place of
-# that half's wire. The buffer stays clear of the memories' keep-outs and of
+# own wire, which a larger driver cannot shorten (Tag Enforcer Design
+# Review, L19). Its loads are split in two at the median along the longer
+# side of their spread, and the half whose centre lies farther from the
+# driver gets a BUFx12f, which the driver then drives in place of that
+# half's wire. The buffer stays clear of the memories' keep-outs and of
 # the fences that the driver stands outside, as a repeater does. Returns the
 # new buffers' names, numbered from FIRST.
 proc split_buffer_nets {left prefix first} {
