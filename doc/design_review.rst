@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L18 are causes that the routed runs 7 to 16 and trials 16 and 17 found and that
+reading of the fixed plan. L1 to L19 are causes that the routed runs 7 to 18 and trials 16 and 17 found and that
 the plan should have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its
 fix is in the RTL. Each finding is given in the following table with its failing case, its severity, the fix now
 in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that covers it.
@@ -314,6 +314,18 @@ macros.
      - The floorplan takes the outline of the freeze as given (228.96 x 155.52 um core, 37,287.5 um2 die) and
        reports the share that cells and macros fill (52.0% on run 16's netlist).
      - run 16, sign-off goals
+   * - L19
+     - The repair after routing gave repeaters only to nets whose loads lie more than 30 um from their driver, and
+       left a buffer at its largest size on a nearer net. In the destination hash array, ``u_hash_dst/_07099_``, a
+       BUFx24, drives ten NAND2 inputs of the multiplier spread over about 26 by 18 um of the fence, with the
+       driver at one corner of them. Its wire alone took the four farthest pins over the cap (85.4 ps at FF on
+       the extracted wires of the clean checkout of commit 88be9ad), and every pass left them.
+     - serious
+     - Each pass of the repair after routing splits such a net: its loads are halved at the median along the
+       longer side of their spread, and the half whose centre lies farther from the driver gets a BUFx12f at
+       the midpoint between the driver and that centre. A new buffer whose driver and loads all belong to one
+       hash fence's group joins that group, so that legalization keeps it inside the fence.
+     - run 18, sign-off electrical
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
        one beat and a permitted frame on another template behind it. The denied frame was dropped in the

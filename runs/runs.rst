@@ -243,3 +243,30 @@ without macros (11,900 um2).
      - 70,241
      - 9,460
      - route_run16
+   * - 18
+     - dfe08ba (flow 4f15760), 32 columns
+     - clean checkout of 88be9ad to the detailed route, then 4f15760 (net split behind a buffer at its largest
+       size); global route -5.2 with 12 pins over the transition cap; one-pass transition repair (15, then 0 pins
+       over the cap); whole recorded sign-off run (SIGNOFF FAIL, 26 passed, on three stale pending rows alone;
+       own clock wire report failed)
+     - -2.7 extracted after routing; -2.3 after the slew stage; +5.1 after swaps; +5.1 at sign-off
+     - 0.0 at sign-off
+     - +5.1 FF at sign-off
+     - 0
+     - 0
+     - 70,370
+     - 9,466
+     - route_run18
+   * - 18b
+     - dfe08ba (flow 580c288), 32 columns
+     - clean checkout of fa652b4 on a copy of run 18's build folder, from the transition repair on (a comment
+       changed); same final database as run 18 byte for byte; whole recorded sign-off run (SIGNOFF PASS, 28
+       passed; own clock wire report failed)
+     - +5.1 at sign-off
+     - 0.0 at sign-off
+     - +5.1 FF at sign-off
+     - 0
+     - 0
+     - 70,370
+     - 9,466
+     - route_run18

@@ -62,9 +62,26 @@ clean checkout of commit 0d52903 with an empty build folder (started 08:39 UTC o
 into one block, and it missed the release: the repair after routing left 2 pins over the 80 ps transition cap
 on one net (91.3 and 88.9 ps at SS_aged), so the sign-off's electrical check failed in both modes, and its die
 came to 37,357 um2, over the 37,300 um2 of the freeze's outline, so the goals check failed too (SIGNOFF FAIL, 26
-passed; own clock wire report failed). **Release 1.1 stays the signed-off release**, and the target table keeps run 15's figures. The
-cause and its fix, judged by trial 18, are in runs/route_run16.rst; the earlier trials are in runs/trial16.rst
-and runs/trial17.rst.
+passed; own clock wire report failed). The cause and its fix, judged by trial 18, are in runs/route_run16.rst;
+the earlier trials are in runs/trial16.rst and runs/trial17.rst.
+
+Run 18 built them all, with the net split of the transition repair after routing (design review L19): a clean
+checkout of commit 88be9ad through the detailed route, and of commit 4f15760 from the transition repair on, on the
+same build folder (`make signoff THREADS=8 RUN_NAME=run18`, 8,794 s from 20:27 UTC on 2026-12-26). No input of the
+stages up to the detailed route differs between the two commits, so make took those stages as built, and run 18
+is the run of a clean checkout of 4f15760. Its transition repair left no pin over the cap after one pass, and the
+sign-off read no pin over at any corner in either mode (worst 79.12 ps at SS_aged) and a die of 37,287 um2. Its
+recorded sign-off run failed only on three pending rows under which nothing failed any more: the transition rows
+at SS_aged and the die area row (SIGNOFF FAIL, 26 passed). Those rows are removed. With the pending list of
+commit fa652b4, a whole `signoff run` on run 18's build folder gave SIGNOFF PASS (29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults). In that clone, runs/signoff.csv held the figures that run 18's recorded
+run had written, so its record check compared run 18 with itself. Main's runs/signoff.csv keeps release 1.1's
+record. Commit 580c288 then changed only a comment in flow/slew.tcl. Run 18b ran the
+transition repair and every stage after it again, from a clean clone of commit fa652b4 on a copy of run 18's build
+folder. It gave the same final database byte for byte, and its recorded sign-off run gave SIGNOFF PASS (28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record). The own clock wire report still fails. Run 18's record is runs/route_run18.rst, its
+layout is runs/layout_run18.png and its report excerpts are runs/run18_reports.txt. No release is declared on run
+18: **release 1.1 stays the signed-off release**, and the target table keeps run 15's figures.
 
 | change | design review | figure, and the run that measured it |
 |---|---|---|
@@ -72,20 +89,30 @@ and runs/trial17.rst.
 | the flow's repair sessions take the port budgets' reference register at the slow corner, as the sign-off does | L11 | worst setup path `in_data[17]` to `u_parser.current[17]`: +5.14 ps in the flow's final report, +5.1 ps in sign-off (run 16) |
 | global route: targets from the measured ratio of extracted to estimated transitions (66.7 ps in open rows, 57.1 ps beside and between the memories), repeaters or a buffer for what upsizing leaves, clock buffers over the cap upsized, the last repeaters kept off drivers under 20 ps of slack | L12, L13, L15, L16 | end of global route -15.0 ps, 25 pins over the cap; first extraction after the detailed route 67 pins, setup -20.4 ps (run 16; run 15: -28.7 ps and 103 pins, then 228 pins and -40.6 ps) |
 | the transition repair after routing routes again only the changed cells' nets and their neighbours' | | three passes: 3,193, 314 and 127 nets routed again, 6 then 2 and 2 pins over the cap, 6,379 s (run 16; run 15: 7,615 s, its first pass routing all nets) |
-| the floorplan keeps the outline of the freeze (228.96 x 155.52 um core) in place of deriving it from the netlist | L18 | 37,287.5 um2 die, 52.0% used at the floorplan on run 16's netlist (run 16: 37,357 um2) |
+| the floorplan keeps the outline of the freeze (228.96 x 155.52 um core) in place of deriving it from the netlist | L18 | 37,287.5 um2 die, 52.0% used at the floorplan on run 16's netlist (run 16: 37,357 um2); sign-off 37,287 um2 in run 18 |
 | repeaters keep out of the hash fences that their driver stands outside | L17 | run 16's third pass again (trial 18): 0 pins over the cap, where run 16 left 2 |
+| the transition repair after routing splits the net of a buffer at its largest size whose loads lie within 30 um, giving the far half of the loads a BUFx12f; a new buffer whose driver and loads lie in one hash fence joins its group | L19 | run 18: 15 pins over the cap at the first extraction, among them the four loads at 82.1 to 85.4 ps of commit 88be9ad's miss, then 0 after one pass (1,364 s); sign-off: no pin over at any corner, worst 79.12 ps at SS_aged, 72.63 ps at FF |
 | clock buffers and gates moved off the M7 strap pairs after the tree | L14 | the M5 stretch of runs 9 to 15 gone; two stretches of 6.42 and 7.92 um on M4 in run 16, so the own report still fails |
 | spare cells: 85 clusters of 9 cells, every logic cell within about 20 um | | 765 cells in run 16's final database and hand-off list, farthest logic cell 19.9 um |
 | the surviving fragment read mutant's argument is checked by two bound assertions, seen to fail by `make bench-assert-selftest` | | assertions run in the coverage and mutants checks |
 
-Still open for release 1.2: the whole run itself, from which the release figures must come, now with the fence
-rule of L17 (trial 18 repeated only run 16's last pass) and the outline of L18; the global route's end (run 16: -15.0 ps and 25 pins
-over the cap, against the goal of a few ps and none); the time of a whole `make signoff` (run 16: 5 h 23 min,
-against three hours as the goal; the flow's stages alone took 4 h 38 min, of which the transition repair after
-routing took 1 h 46 min, mostly three detailed routes of 21 to 29 minutes each, whatever the count of nets they
-route again); and the own clock wire report. A weakness of the repair after routing: in trials 16b, 17a and 17f
-the first detailed route of a pass stopped on a pin without an access point of a cell that the pass had not
-touched, and routing again with that cell's nets cost 15 to 25 minutes (not seen in run 16).
+Still open for release 1.2:
+- One uninterrupted whole run of the release commit, from which the release figures must come, and the release
+  check. Run 18 was continued from another commit after its detailed route.
+- The global route's end: -5.2 ps with 12 pins over the cap in run 18, against the goal of a few ps and none
+  (run 16: -15.0 ps and 25 pins).
+- The own clock wire report: four stretches of 4.18 to 5.88 um on M4 and M5 in run 18, with 93.0% of the trunk
+  wire on M6 and M7.
+- A thin transition margin: the worst data pin in run 18 read 79.12 ps at SS_aged, 0.88 ps under the cap.
+
+Run 18 took 2 h 27 min in all, against three hours as the goal. Run 16 took 5 h 23 min. Run 18's transition repair
+after routing needed one pass and took 23 minutes, 15 of them in its detailed route of 2,466 nets. Run 16 needed
+three passes and took 1 h 46 min, with detailed routes of 21 to 29 minutes each, whatever the count of nets that
+they routed again.
+
+A weakness of the repair after routing: in trials 16b, 17a and 17f, the first detailed route of a pass stopped on
+a pin without an access point, on a cell that the pass had not touched. Routing again with that cell's nets cost 15
+to 25 minutes. This was not seen in runs 16 and 18.
 
 ## Targets and measured results
 
@@ -175,7 +202,7 @@ repository.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own RTL checks, the flow through placement, the drop estimate, the floorplan and scan check, the SLVT share and `signoff run --early` on the placed database, side by side within 15 cores; 42 min 34 s from a clean clone of commit 2e60940 with an empty HOME, alongside a flow run (16 steps passed; 20 min 1 s alone from commit ca8e4c7) |
 | `make grade` | the grade's setup script: aged SS Liberty copies and the grade's settings under build/grade |
-| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in up to three passes (resizing, repeaters kept out of the memories' keep-outs, the changed cells legalized; each pass routes again only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
+| `make synth floorplan scan pdn global-place place stitch cts global-route route slew eco finish gds` | the flow stages, each restarting from the saved database of the stage before; `slew` repairs transitions on the routed database on its extracted wires in up to three passes (resizing, repeaters kept out of the memories' keep-outs, the nets of buffers at their largest size split, the changed cells legalized; each pass routes again only the changed cells' nets and their neighbours'), and checks that every net has a wire; `eco` repairs timing on the routed database by threshold swaps |
 | `make signoff` | the flow to GDS, the hand-off views (`make handoff`), every own check and the whole recorded `signoff run`; it fails if an own check failed |
 | `make handoff RUN_NAME=NAME` | GDS, LEF, Liberty at SS_aged, TT and FF, netlists with and without physical-only cells, SPEF and one SDC a mode under build/flow/handoff, with MANIFEST.txt |
 | `make handoff-check` | reads every hand-off view back with its tool (scripts/check_handoff.sh); `make handoff-check-selftest` shows it failing on each broken view of tests/cases/handoff_*.sh |
