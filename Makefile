@@ -267,7 +267,7 @@ power-sources: pdn
 # ---------------------------------------------------------------------------
 # Own checks on the routed design
 # ---------------------------------------------------------------------------
-.PHONY: scan-sim scan-sim-selftest clock-wire clock-skew handoff signoff utilization
+.PHONY: scan-sim scan-sim-selftest clock-wire clock-skew clock-slew clock-slew-selftest handoff signoff utilization
 
 # Utilization at every stage, and its check failing on bad reports
 utilization: finish
@@ -297,6 +297,29 @@ clock-skew: finish
 	SKEW_DB=$(FLOW)/final.odb SKEW_SPEF=$(FLOW)/final.spef SKEW_OUT=$(FLOW)/reports/clock_skew.txt \
 	    $(OPENROAD) scripts/clock_skew_report.tcl
 
+# Transition on clock paths against the constraints' clock-path cap, every
+# mode and corner on the extracted design; and the check failing on a clock
+# net that is over the cap and passing one that is within it.
+clock-slew: finish
+	CLOCK_SLEW_DB=$(FLOW)/final.odb CLOCK_SLEW_SPEF=$(FLOW)/final.spef \
+	    CLOCK_SLEW_OUT=$(FLOW)/reports/clock_slew.txt $(OPENROAD) scripts/clock_slew_check.tcl
+
+CLOCK_SLEW_CASE = CLOCK_SLEW_VERILOG=tests/cases/clock_slew/$(1).v CLOCK_SLEW_TOP=clock_slew_$(1) \
+    CLOCK_SLEW_SDC=tests/cases/clock_slew/case.sdc CLOCK_SLEW_MODES=case \
+    $(OPENROAD) scripts/clock_slew_check.tcl > $(LOGS)/clock_slew_$(1).log 2>&1
+
+clock-slew-selftest: $(STAMPS)/grade.$(GRADE_HASH)
+	@mkdir -p $(LOGS)
+	@if $(call CLOCK_SLEW_CASE,over); then \
+	    echo "clock_slew_check passed a clock net over the cap"; exit 1; fi
+	@grep -q "^CLOCK_SLEW FAIL" $(LOGS)/clock_slew_over.log \
+	    || (echo "clock_slew_check: no verdict on the net over the cap"; tail -20 $(LOGS)/clock_slew_over.log; exit 1)
+	@$(call CLOCK_SLEW_CASE,within) \
+	    || (echo "clock_slew_check failed a clock net within the cap"; tail -20 $(LOGS)/clock_slew_within.log; exit 1)
+	@grep -q "^CLOCK_SLEW PASS" $(LOGS)/clock_slew_within.log \
+	    || (echo "clock_slew_check: no pass on the net within the cap"; exit 1)
+	@echo "clock_slew_check fails on the net over the cap and passes the one within, as it must"
+
 # Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and SDC, with
 # a manifest naming the run (make handoff RUN_NAME=run8), commit and database
 RUN_NAME     ?= unnamed
@@ -310,7 +333,7 @@ $(STAMPS)/handoff.$(HANDOFF_HASH): $(STAMPS)/gds.$(GDS_HASH)
 
 # The whole sign-off run, recorded into runs/signoff.csv. Every own check
 # runs, and a failing one fails the target after the sign-off run.
-OWN_CHECKS := scan-sim scan-sim-selftest clock-wire clock-skew vt-share vt-share-final reset-x utilization \
+OWN_CHECKS := scan-sim scan-sim-selftest clock-wire clock-skew clock-slew clock-slew-selftest vt-share vt-share-final reset-x utilization \
               handoff-check handoff-check-selftest
 
 signoff: gds handoff

@@ -123,10 +123,12 @@ rtl=$!
 if step grade make grade; then
   function_checks &
   function=$!
+  step clock_slew_selftest make clock-slew-selftest &
+  clock_slew=$!
   flow
-  wait $function
+  wait $function $clock_slew
 else
-  blocked grade function flow_grid flow drop drop_selftest floorplan floorplan_selftest vt_share utilization early
+  blocked grade function clock_slew_selftest flow_grid flow drop drop_selftest floorplan floorplan_selftest vt_share utilization early
 fi
 wait $rtl
 
@@ -134,7 +136,7 @@ wait $rtl
 # Verdict
 # ---------------------------------------------------------------------------
 steps=(model reset_x reset_x_selftest vt_share_selftest utilization_selftest bench_assert_selftest grade function
-       flow_grid flow drop drop_selftest floorplan floorplan_selftest vt_share utilization early)
+       clock_slew_selftest flow_grid flow drop drop_selftest floorplan floorplan_selftest vt_share utilization early)
 failed=()
 for name in "${steps[@]}"; do
   read -r status seconds 2> /dev/null < "$out/$name.status" || status=FAIL
