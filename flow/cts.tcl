@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repeaters.tcl]
 read_timing_corners
 read_db $flow_dir/stitch.odb
 read_constraints
@@ -273,6 +274,113 @@ lassign [[$root_buffer findITerm Y] getAvgXY] ok root_x root_y
 memory_tree $root_net $root_x $root_y $memory_sinks
 puts "memory clock tree: $tree_index buffers for [llength $memories] memories"
 global_connect
+
+# ---------------------------------------------------------------------------
+# Transition on clock paths
+# ---------------------------------------------------------------------------
+# The constraints cap the transition on clock paths at 50 ps, under the
+# 80 ps elsewhere, and the tree builder does not hold it. Without this step
+# (run 19), the tree's estimates at SS_aged read 39 pins over the clock cap,
+# all leaf buffer inputs on four level-5 branch nets driven by a BUFx12f,
+# worst 63.6 ps at a leaf buffer 100 um from its driver where the others lie
+# within 36 um; the routed and extracted design of that run read 62.9 ps
+# there, so the estimates of these nets hold after routing. The
+# target is 90% of the cap, as in the repair after routing. The timer leaves
+# the clock-path cap out of its own report, so clock_slew_report
+# (repeaters.tcl) lists the pins. In each round, every clock driver (a tree
+# buffer or a clock gate) of a net with a pin over the target takes the next
+# size; a buffer already at its largest size hands the loads over the target
+# to a new BUFx12f at the midpoint between it and their centre (the farther
+# half of its loads, if all are over), the net's long wire to them being the
+# cause. Each resize moves the arrival below it by a few ps, and the setup
+# and hold repair below follow the tree as it then stands.
+set clock_target [expr {0.9 * $grade(clock_slew_ps)}]
+set clock_split_master BUFx12f_ASAP7_75t_L
+set clock_split_index 0
+
+# NET_NAME split: its loads named in LOADS (input pins over the target, as
+# the database names them) go to a new buffer between the driver and their
+# centre. Returns 1 if the net was split.
+proc split_clock_net {net_name loads} {
+    global block clock_split_master clock_split_index
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    lassign [$driver getAvgXY] ok dx dy
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        lappend points [list $iterm $x $y [expr {$name in $loads}]]
+    }
+    set over [lmap point $points { if {![lindex $point 3]} continue; set point }]
+    if {![llength $over]} { return 0 }
+    if {[llength $over] == [llength $points]} {
+        if {[llength $points] < 2} { return 0 }
+        set sorted [lsort -decreasing -command [list apply {{dx dy a b} {
+            expr {abs([lindex $a 1] - $dx) + abs([lindex $a 2] - $dy) - abs([lindex $b 1] - $dx) - abs([lindex $b 2] - $dy)}
+        }} $dx $dy] $points]
+        set over [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+    }
+    lassign [centre $over] cx cy
+    lassign [clear_of_memories [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_master] clkbuf_split_$clock_split_index]
+    set branch [odb::dbNet_create $block clknet_split_$clock_split_index]
+    incr clock_split_index
+    $branch setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach point $over {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    puts [format "clock transition: %s split, %d of %d loads to %s at (%.2f, %.2f) um, their centre %.1f um from the driver" \
+        $net_name [llength $over] [llength $points] [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+        [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}]]
+    return 1
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+for {set round 0} {$round < 6} {incr round} {
+    lassign [clock_slew_report $reports/cts_clock_slew$round.txt $clock_target] over worst
+    set drivers [drivers_over $reports/cts_clock_slew$round.txt clock_driver]
+    set loads [dict create]
+    foreach line [split [exec cat $reports/cts_clock_slew$round.txt] \n] {
+        if {$line eq ""} continue
+        set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
+        if {[get_property $pin direction] ne "input"} continue
+        # Keys and pins as the database spells them, without the timer's escapes
+        dict lappend loads [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] \
+            [string map {\\ ""} [get_full_name $pin]]
+    }
+    set resized 0
+    set split 0
+    dict for {name master} $drivers {
+        set bigger [next_size $master]
+        if {$bigger ne ""} {
+            replace_cell $name $bigger
+            incr resized
+            continue
+        }
+        set output [[db_inst $name] getFirstOutput]
+        set net_name [[$output getNet] getName]
+        if {[dict exists $loads $net_name]} { incr split [split_clock_net $net_name [dict get $loads $net_name]] }
+    }
+    estimate_parasitics -placement
+    puts [format "clock transition round %d: %d pins over %.1f ps (worst %.1f ps), %d drivers, %d resized, %d nets split" \
+        $round $over $clock_target $worst [dict size $drivers] $resized $split]
+    if {!$resized && !$split} break
+}
+lassign [clock_slew_report $reports/cts_clock_slew.txt $grade(clock_slew_ps)] over worst
+puts [format "clock transition after the tree: %d pins over the %d ps cap on estimates, worst %.1f ps" \
+    $over $grade(clock_slew_ps) $worst]
+elapsed "clock transition"
 
 # Clock buffers landing beside the macros sit in the row cut around them, so
 # the legalizer may search as far as the placement step allows.

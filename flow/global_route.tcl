@@ -174,18 +174,20 @@ proc repeaters_for_transition {prefix {open ""} {channel ""} {min_slack ""}} {
     return [llength $inserted]
 }
 
-# A clock buffer whose own net is over the cap takes the next size once,
-# ahead of the last timing repair (trial 16b: a 121 um branch net with nine
-# leaf buffers, 92.7 ps at global route and 83.0 ps extracted).
+# A clock driver (tree buffer or clock gate) with a pin of its net over 90%
+# of the clock-path cap takes the next size once, ahead of the last timing
+# repair (trial 16b: a 121 um branch net with nine leaf buffers, 92.7 ps at
+# global route and 83.0 ps extracted). The timer's own report leaves the
+# clock-path cap out, so clock_slew_report (repeaters.tcl) lists the pins.
 proc upsize_clock_buffers {} {
-    global reports
-    sta::redirect_file_begin $reports/transition_clock.txt
-    report_check_types -max_slew -violators
-    sta::redirect_file_end
-    set drivers [drivers_over $reports/transition_clock.txt clock_buffer]
+    global reports grade
+    set target [expr {0.9 * $grade(clock_slew_ps)}]
+    lassign [clock_slew_report $reports/transition_clock.txt $target] over worst
+    set drivers [drivers_over $reports/transition_clock.txt clock_driver]
     set resized [upsize_clock_drivers $drivers]
     estimate_parasitics -global_routing
-    puts "transition clock buffers: [dict size $drivers] over the cap, $resized upsized"
+    puts [format "transition clock drivers: %d pins over %.1f ps (worst %.1f ps), %d drivers, %d upsized" \
+        $over $target $worst [dict size $drivers] $resized]
 }
 
 # ---------------------------------------------------------------------------

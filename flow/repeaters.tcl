@@ -75,6 +75,34 @@ proc drivers_over {report {keep ""} {limit ""}} {
 proc clock_buffer {inst slew} {
     expr {[regexp {^(clkbuf|delaybuf)} [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]]}
 }
+# A buffer of the clock tree or a clock gate, which drives a gated branch.
+proc clock_driver {inst slew} {
+    expr {[clock_buffer $inst $slew] || [string match ICG* [get_property $inst ref_name]]}
+}
+
+# The constraints cap the transition on clock paths lower than elsewhere
+# (set_max_transition -clock_path), but the installed timer leaves that cap
+# out of 'report_check_types -max_slew' and judges a clock pin against the
+# design's cap alone. This writes every pin that a clock reaches (port
+# buffer, tree buffers, clock gates, register and memory clock pins) whose
+# worst transition over the loaded corners exceeds LIMIT into FILE, in that
+# report's lines (pin, limit, transition, slack), so that drivers_over reads
+# it; returns the count and the worst transition.
+proc clock_slew_report {file limit} {
+    set out [open $file w]
+    set count 0
+    set worst 0.0
+    foreach pin [get_pins -hierarchical *] {
+        if {![llength [get_property $pin clocks]]} continue
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $limit} continue
+        puts $out [format "%s %.2f %.2f %.2f (VIOLATED)" [get_full_name $pin] $limit $slew [expr {$limit - $slew}]]
+        incr count
+    }
+    close $out
+    return [list $count $worst]
+}
 
 # Each clock buffer of DRIVERS takes the next size once; returns the count.
 proc upsize_clock_drivers {drivers} {

@@ -63,8 +63,12 @@ proc extract_to {spef} {
     foreach corner {SS_aged FF} {
         read_spef -corner $corner $spef
     }
-    puts [format "extracted: %d pins over the transition cap, setup %.1f ps, hold %.1f ps" \
-        [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
+    # Clock pins over the clock-path cap count too, which the timer's own
+    # count leaves out (repeaters.tcl).
+    lassign [clock_slew_report $::reports/slew_extracted_clock.txt $::grade(clock_slew_ps)] clock worst
+    puts [format "extracted: %d pins over the transition cap (%d of them clock pins over the %d ps clock cap, worst %.1f ps), setup %.1f ps, hold %.1f ps" \
+        [expr {[sta::max_slew_violation_count] + $clock}] $clock $::grade(clock_slew_ps) $worst \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 # One session of this script in another mode; its log is kept, and its
@@ -375,18 +379,21 @@ for {set round 0} {$round < 4} {incr round} {
         [sta::max_slew_violation_count] pins over the cap"
     if {!$resized} break
 }
-# A clock buffer whose net exceeds the cap itself (run 9: a branch net of
-# 120 um feeding nine clock buffers, 84.5 ps) takes the next size once. Clock
-# buffers are left alone under the margin, since each resize moves the
-# arrival of the registers below it.
-sta::redirect_file_begin $reports/slew${pass}_clock.txt
-report_check_types -max_slew -violators
-sta::redirect_file_end
-set clock_drivers [drivers_over $reports/slew${pass}_clock.txt clock_buffer]
+# A clock driver (tree buffer or clock gate) with a pin of its net over 90%
+# of the clock-path cap (run 9: a branch net of 120 um feeding nine clock
+# buffers, 84.5 ps) takes the next size once. The timer's own report leaves
+# the clock-path cap out, so clock_slew_report (repeaters.tcl) lists the
+# pins. Each resize moves the arrival of the registers below it, which the
+# timing repair on the routed database then follows.
+set clock_target [expr {0.9 * $grade(clock_slew_ps)}]
+lassign [clock_slew_report $reports/slew${pass}_clock.txt $clock_target] clock_over clock_worst
+set clock_drivers [drivers_over $reports/slew${pass}_clock.txt clock_driver]
 set clock_resized [upsize_clock_drivers $clock_drivers]
 restore_parasitics
-puts "pass $pass clock buffers over the cap: [dict size $clock_drivers], $clock_resized resized,\
-    [sta::max_slew_violation_count] pins over the cap"
+lassign [clock_slew_report $reports/slew${pass}_clock_after.txt $grade(clock_slew_ps)] clock_left clock_left_worst
+puts [format "pass %d clock pins over %.1f ps: %d (worst %.1f ps), %d drivers, %d resized; %d pins over the %d ps clock cap after (worst %.1f ps), %d pins over the cap" \
+    $pass $clock_target $clock_over $clock_worst [dict size $clock_drivers] $clock_resized \
+    $clock_left $grade(clock_slew_ps) $clock_left_worst [sta::max_slew_violation_count]]
 
 set stuck {}
 dict for {name master} $stuck_drivers {
