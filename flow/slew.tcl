@@ -322,6 +322,110 @@ proc split_buffer_nets {left prefix first} {
 }
 
 # ---------------------------------------------------------------------------
+# Repeater on a route around a keep-out
+# ---------------------------------------------------------------------------
+# insert_repeaters (repeaters.tcl) moves a repeater whose midpoint lies in a
+# keep-out along the straight line from the driver to its loads' centre,
+# until it stands clear. Where the keep-out spans that line, the repeater
+# lands beside the loads (behind a buffer) or the driver (behind a gate),
+# and the driver still drives the whole wire. In run 20, a BUFx24 by the
+# source hash fence's north-west corner drove 95 um of wire to a parser
+# register below the fence's south-east corner: each of the three passes
+# asked for a repeater at the midpoint, inside the fence, and each landed
+# beside the loads (x = 57.6 to 59.0 um, y = 19.4 um), so the input of the
+# last of them, at the end of the BUFx24's wire, read 101.9 ps at the final
+# stage. A wire from the driver to
+# its loads runs along one of the two L-shaped routes between them, or
+# near the straight line. Such a net's repeater therefore stands at the
+# clear point of the three, sampled every micrometre, whose distance from
+# the driver (Manhattan) is nearest the midpoint's: on towards the loads
+# behind a buffer and back towards a gate, as in insert_repeaters, and no
+# farther than 20 um from a gate. Nets whose loads are spread over more
+# than 40 um, or lie within 30 um, are left to insert_repeaters. The nets
+# served are taken out of the dict named LEFT_NAME; returns the new
+# buffers' names.
+proc route_point {dx dy gx gy first s} {
+    # The point at Manhattan distance S from (DX, DY) on the route that runs
+    # first along FIRST (x, y or line) to (GX, GY).
+    set lx [expr {abs($gx - $dx)}]
+    set ly [expr {abs($gy - $dy)}]
+    set sx [expr {$gx >= $dx ? 1 : -1}]
+    set sy [expr {$gy >= $dy ? 1 : -1}]
+    switch $first {
+        x {
+            if {$s <= $lx} { return [list [expr {$dx + $sx * $s}] $dy] }
+            return [list $gx [expr {$dy + $sy * ($s - $lx)}]]
+        }
+        y {
+            if {$s <= $ly} { return [list $dx [expr {$dy + $sy * $s}]] }
+            return [list [expr {$dx + $sx * ($s - $ly)}] $gy]
+        }
+        line {
+            set f [expr {double($s) / max(1, $lx + $ly)}]
+            return [list [expr {round($dx + $f * ($gx - $dx))}] [expr {round($dy + $f * ($gy - $dy))}]]
+        }
+    }
+}
+proc repeaters_on_route {left_name prefix} {
+    upvar $left_name left
+    if {![info exists ::keepouts]} { repeater_keepouts }
+    set inserted {}
+    dict for {net_name loads} $left {
+        set net [get_nets -quiet $net_name]
+        if {$net eq ""} continue
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        set driver_inst [get_cells -of_objects $driver]
+        set driver_name [get_full_name $driver_inst]
+        set master [get_property $driver_inst ref_name]
+        if {[string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clkload)} $driver_name]} continue
+        set box [[db_inst $driver_name] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set points {}
+        foreach pin $loads {
+            set box [[db_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+            lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        lassign [centre $points] gx gy
+        set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+        if {$distance <= 30000} continue
+        if {[llength $points] > 1 && [spread $points] > 40000} continue
+        set buffer [string match BUF* $master]
+        set target [expr {$distance / 2}]
+        if {!$buffer && $target > 20000} { set target 20000 }
+        set fences [foreign_fences $dx $dy]
+        lassign [route_point $dx $dy $gx $gy line $target] mx my
+        if {![in_keepout $mx $my $fences]} continue
+        set best {}
+        foreach first {x y line} {
+            for {set s $target} {$s >= 0 && $s <= $distance} {incr s [expr {$buffer ? 1000 : -1000}]} {
+                lassign [route_point $dx $dy $gx $gy $first $s] px py
+                if {[in_keepout $px $py $fences]} continue
+                if {![llength $best] || abs($s - $target) < [lindex $best 0]} {
+                    set best [list [expr {abs($s - $target)}] $px $py $first $s]
+                }
+                break
+            }
+        }
+        if {![llength $best]} continue
+        lassign $best - x y first s
+        set pins {}
+        foreach point $points { lappend pins [lindex $point 0] }
+        set name ${prefix}_buffer_route[llength $inserted]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name $name -net_name ${prefix}_net_route[llength $inserted]
+        puts [format "repeater on the route: %s (%s), midpoint (%.2f, %.2f) um in a keep-out, repeater at (%.2f, %.2f) um, %.1f of %.1f um along the %s route" \
+            $driver_name $master [expr {$mx / 1000.0}] [expr {$my / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+            [expr {$s / 1000.0}] [expr {$distance / 1000.0}] [dict get {x x-first y y-first line straight} $first]]
+        lappend inserted $name
+        dict unset left $net_name
+    }
+    return $inserted
+}
+
+# ---------------------------------------------------------------------------
 # Mode apply: one pass of repair on the extracted wires
 # ---------------------------------------------------------------------------
 set pass $env(SLEW_PASS)
@@ -408,8 +512,11 @@ report_check_types -max_slew -violators
 sta::redirect_file_end
 set_max_transition $grade(data_slew_ps) [current_design]
 set left [nets_over $reports/slew${pass}_left.txt $limit]
+set on_route [repeaters_on_route left slew$pass]
 lassign [insert_repeaters $left slew$pass BUFx6f_ASAP7_75t_L] inserted repeaters
-puts "pass $pass buffers inserted: [llength $inserted], $repeaters of them repeaters at a long net's midpoint"
+lappend inserted {*}$on_route
+puts "pass $pass buffers inserted: [llength $inserted], $repeaters of them repeaters at a long net's midpoint,\
+    [llength $on_route] on a route around a keep-out"
 set split [split_buffer_nets $left slew$pass [llength $inserted]]
 lappend inserted {*}$split
 puts "pass $pass nets of a buffer at its largest size split: [llength $split]"
