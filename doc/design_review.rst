@@ -11,7 +11,7 @@ Tag Enforcer Design Review
 
 The plan was reviewed against the requirements before design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings R1 to R14 came from that review, and C1 to C5 from a second
-reading of the fixed plan. L1 to L19 are causes that the routed runs 7 to 18 and trials 16 and 17 found and that
+reading of the fixed plan. L1 to L21 are causes that the routed runs 7 to 20 and trials 16 and 17 found and that
 the plan should have caught. T1 is a fault of the egress RTL that a testbench run found after the freeze, and its
 fix is in the RTL. Each finding is given in the following table with its failing case, its severity, the fix now
 in the Tag Enforcer Design Plan and the Tag Enforcer Interface Specification, and the test or run that covers it.
@@ -326,6 +326,35 @@ macros.
        the midpoint between the driver and that centre. A new buffer whose driver and loads all belong to one
        hash fence's group joins that group, so that legalization keeps it inside the fence.
      - run 18, sign-off electrical
+   * - L20
+     - The constraints cap the transition on clock paths at 50 ps (``set_max_transition -clock_path``), under the
+       80 ps elsewhere, but the installed timer leaves that cap out of its transition report, so the flow's
+       clock repairs and the sign-off's electrical check judged clock pins against 80 ps. The tree builder left
+       four level-5 branch nets, each driven by a BUFx12f, with leaf buffers far from their driver: on
+       ``clknet_5_11_0_clk_regs`` one leaf buffer lies 100 um from the driver, where the other nine lie within
+       36 um. In run 19, 51 leaf buffer inputs were over 50 ps at SS_aged on the extracted wires (worst
+       ``clkbuf_leaf_77_clk_regs/A``, 62.89 ps) and one at TT (51.46 ps), in both modes.
+     - serious
+     - Clock pins are judged against the clock-path cap: the flow lists them itself (every pin that a clock
+       reaches) and the own clock-path transition check reads the cap from the constraints. After the tree,
+       every clock driver with a pin over 45 ps (90% of the cap) takes the next size, and a buffer at its
+       largest size hands the loads over 45 ps (the farther half, if all are over) to a new BUFx12f at the
+       midpoint between it and their centre. The global route and the repair after routing upsize clock
+       drivers against 45 ps as well.
+     - run 20, own clock-path transition check
+   * - L21
+     - A repeater whose midpoint lies in a keep-out was walked along the straight line from the driver to its
+       loads until it stood clear. Where the keep-out spans that line, the walk ends beside the loads (behind a
+       buffer), and the driver still drives the whole wire. In run 20, a BUFx24 by the north-west corner of the
+       source hash fence drove 95 um of wire to the register of ``in_data[107]`` below the fence's south-east
+       corner; each of the three passes of the repair after routing put its repeater beside the loads, and the
+       input of the last one read 101.9 ps at SS_aged.
+     - serious
+     - In the repair after routing, such a net's repeater stands at the clear point of the two L-shaped routes
+       and the straight line between the driver and its loads, sampled every micrometre, whose Manhattan
+       distance from the driver is nearest the midpoint's: on towards the loads behind a buffer, back towards a
+       gate. The global route keeps the straight walk.
+     - run 21, sign-off electrical
    * - T1
      - A short frame on a template without VLAN tags was held in its last header beat, with a denied frame of
        one beat and a permitted frame on another template behind it. The denied frame was dropped in the

@@ -321,7 +321,10 @@ The script itself changes only the delay tables and the library names. The trans
 are settings in grade.tcl that the flow applies. The block's SDC sets 80 ps on data and 50 ps on clock nets, and
 the clock tree, global route and detailed route stages give ``set_routing_layers -clock`` the layers of
 ``grade(clock_layers)``, so the tree above its leaf buffers runs on M6 and M7 while the leaf nets use the signal
-layers.
+layers. The installed OpenSTA leaves the clock-path cap (``set_max_transition -clock_path``) out of
+``report_check_types -max_slew``, which judges a clock pin against the 80 ps data cap alone. The block's
+clock-path transition check (scripts/clock_slew_check.tcl, ``make clock-slew``) judges every pin that a clock
+reaches against the clock cap, per mode and corner; a chip flow on the same timer needs such a check of its own.
 
 A chip flow runs the script once into its own build folder and sources ``grade.tcl`` in every OpenROAD or
 OpenSTA session. It reads ``$grade(slow_libs)`` and ``$grade(slow_macros)`` for the SS_aged corner and

@@ -305,7 +305,11 @@ the measured activity add.
 
 ``clk`` enters at the centre of the south edge. Above the leaf buffers the tree runs on M6 and M7 only, and a
 report of clock wire length by layer shows these nets on M6 and M7 apart from pin access. Transitions are capped
-at 50 ps on clock nets and 80 ps on data nets. ``ref_clk`` drives only the few registers of ``aging_timer`` and
+at 50 ps on clock nets and 80 ps on data nets. The timer's transition report leaves the clock-path cap out, so
+the flow judges every pin that a clock reaches against 90% of it (45 ps) itself: after the tree, a clock driver with
+a pin over that takes the next size, and a buffer already at its largest size hands those loads to a new BUFx12f
+at the midpoint between it and their centre; the global route and the repair after routing upsize clock drivers
+against the same 45 ps (Tag Enforcer Design Review, L20). ``ref_clk`` drives only the few registers of ``aging_timer`` and
 the reference reset synchronizer, which sit by its pin on the south edge.
 
 The memories' clock buffers sit beside their pins and are fed from the root buffer through a small tree of
@@ -319,7 +323,10 @@ the clock port drives the 100 um of wire from the port to the two root buffers, 
 alone took to 91.7 ps. Transitions that the routed wires take over the cap are repaired after the detailed route
 on the extracted wires, in up to three passes, since the global-route estimates do not see them (Tag Enforcer
 Design Review, L9). A repeater on a net that crosses a row of memories stands in a channel on the driver's side,
-since the memories' keep-outs have no rows (Tag Enforcer Design Review, L10).
+since the memories' keep-outs have no rows (Tag Enforcer Design Review, L10). In the repair after routing, a
+repeater whose midpoint lies in a keep-out (a memory's, or a hash fence that its driver stands outside) stands at
+the clear point along the L-shaped routes and the straight line between its driver and loads whose distance from
+the driver is nearest the midpoint's (Tag Enforcer Design Review, L21).
 
 The macros need their inputs held for 50 ps after the clock. Their clock pins are therefore clocked at least 40 ps
 ahead of the flops at FF. With a flop's clock-to-output of about 34 ps at FF and the 8 ps hold uncertainty, the

@@ -270,3 +270,41 @@ without macros (11,900 um2).
      - 70,370
      - 9,466
      - route_run18
+   * - 19
+     - dfe08ba (flow 8979a7c), 32 columns
+     - clean checkout of 8979a7c, ``make finish`` (no GDS, no sign-off run); own clock-path transition check: 51
+       clock pins over the 50 ps clock cap at SS_aged (worst 62.89 ps), 1 at TT (51.46 ps), in both modes
+     - -2.7 extracted after routing; -2.3 after the slew stage; +5.1 in the final stage
+     - 0.0 in the final stage
+     - +5.1 FF in the final stage
+     - 0
+     - 0
+     - 70,370
+     - 9,466
+     - route_run20
+   * - 20
+     - dfe08ba (flow d412a6c), 32 columns
+     - ``make finish`` with the clock tree step for the clock-path cap (stages to the scan stitching as in run 19):
+       no clock pin over 50 ps (worst 49.07 ps at SS_aged); global route -13.2 ps with 26 pins over the transition
+       cap; three-pass transition repair left 1 pin over (101.89 ps at SS_aged in the final stage)
+     - -7.3 extracted after routing; -48.9 after the slew stage; +5.4 in the final stage
+     - 0.0 in the final stage
+     - +5.3 FF in the final stage
+     - 0
+     - 0
+     - 70,555
+     - 9,499
+     - route_run20
+   * - 21
+     - dfe08ba (flow 707cf43), 32 columns
+     - run 20's build folder from the transition repair on, with the repeater on a route around a keep-out: two
+       passes, 0 pins over the cap; whole recorded sign-off run (SIGNOFF PASS, 28 passed; own clock wire report
+       failed); own clock-path transition check passed (worst 49.07 ps at SS_aged)
+     - -7.3 extracted after routing; -6.9 after the slew stage; +6.8 after swaps; +6.8 at sign-off
+     - 0.0 at sign-off
+     - +2.5 FF at sign-off (-2.0 in the flow's final report)
+     - 0
+     - 0
+     - 70,553
+     - 9,498
+     - route_run20

@@ -37,9 +37,9 @@ must_grep() {
 
 need "$flow/reports/final.txt" "$flow/logs/slew.log" "$flow/logs/global_route.log" \
      "$flow/reports/spare_cells.txt" "$flow/reports/clock_wire.txt" "$flow/reports/clock_skew.txt" \
-     "$build/signoff_whole.log" "$flow/reports/final_worst.txt"
+     "$flow/reports/clock_slew.txt" "$flow/logs/cts.log" "$build/signoff_whole.log" "$flow/reports/final_worst.txt"
 
-echo "Report excerpts of $run (clean checkout of commit $commit), written by scripts/report_excerpts.sh"
+echo "Report excerpts of $run (commit $commit), written by scripts/report_excerpts.sh"
 
 section "stage times (flow/logs/*.time, in the order of the run)"
 for stage in grade synth floorplan scan pdn global_place place stitch cts global_route route slew eco \
@@ -53,6 +53,9 @@ cat "$flow/reports/final.txt"
 
 section "flow/reports/final_worst.txt (first five paths)"
 head -6 "$flow/reports/final_worst.txt"
+
+section "flow/logs/cts.log (transition on clock paths after the tree)"
+must_grep -E "^clock transition" "$flow/logs/cts.log"
 
 # The stage's log holds the output of each of its steps, which run as sessions of their own.
 section "flow/logs/global_route.log (stage summary lines, every step)"
@@ -71,6 +74,9 @@ cat "$flow/reports/spare_cells.txt"
 
 section "flow/reports/clock_wire.txt"
 cat "$flow/reports/clock_wire.txt"
+
+section "flow/reports/clock_slew.txt (transition on clock paths against the clock-path cap)"
+cat "$flow/reports/clock_slew.txt"
 
 section "flow/reports/clock_skew.txt (first lines)"
 head -16 "$flow/reports/clock_skew.txt"
